@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through
+it. A second review of the plan added cases SR-1 to SR-6. Each finding below held for the plan, and the
+specification carries its fix. The last column names the test or run that covers it. Severity is high where
+the fault corrupts data or blocks the block, and medium where it degrades a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Loop gain 0.5, y = 1000: in phase state B the gain from the peak is 0.5j and already undoes the 90
+       degrees. A further -90 degree rotation gave -1000j, an error of 1414 against image terms near 30.
+     - high
+     - Each capture is normalised by its own pair's gain and nothing else. Lag and gain are kept per pair.
+     - model convergence check; bench ``convergence``
+   * - DR-2
+     - The textbook update converges to the conjugates of the unknowns. Handing the lanes -w gave a residual
+       image of -24.4 dBc, worse than none, and a leakage of 32 LSB.
+     - high
+     - The lanes receive the negated conjugates of the weights.
+     - bench ``convergence``; model convergence check
+   * - DR-3
+     - Within a capture s is constant, so direction (1, 0, 0, 1) is not excited. Per-sample forgetting grew P
+       along it by about 3,200 per 512-sample block at m = 6, and by 2^48 at m = 4.
+     - medium
+     - P is divided by lambda once at each capture boundary, never per sample.
+     - model P range check at the smallest m; estimator overflow flag in the bench
+   * - DR-4
+     - Inferred clock gates tied the test enable low or used dlclkp, so the sender's shadow missed shift edges.
+     - high
+     - Every gate is an explicit sdlclkp wrapper with SCE on ``scan_en``; synthesis infers none.
+     - floorplan and scan check (no tied SCE); scan shift simulation
+   * - DR-5
+     - clk_tx stopped, ring writes 256 then 512: an update toggle read unchanged after the restart and the
+       reference writer kept a stale length.
+     - medium
+     - Four-phase transfer per domain with a pending flag, reload after reset, core applies at chain boundaries.
+     - bench ``config_stopped``
+   * - DR-6
+     - A clk_tx reset cleared the done toggle, which clk_core read as done with 312 stale words. A core reset
+       started an unrequested capture.
+     - high
+     - Four-phase start and done idling at reset values; writers abort when the request falls.
+     - bench ``resets``
+   * - DR-7
+     - A clk_orx stop abandoned pair B, the repeat captured the reference at once and the observation after the
+       restart, and a chain got a wrong set.
+     - high
+     - A pair starts only while both writers are alive, and is abandoned if either goes down.
+     - bench ``stop_restart``
+   * - DR-8
+     - clk_tx stopped without a request and restarted with a 0.4 ns first pulse through an open gate.
+     - high
+     - Clock monitors clear the gate enable asynchronously; the gate reopens after 16 clean edges.
+     - bench ``lost_clock``
+   * - DR-9
+     - At length 64 the aligner read 95 stale words; at 256 and lag 20 the last updates read stale words; an
+       invalid y[n-1] was used; a peak at the window's edge was accepted.
+     - high
+     - Length 160 to 512, capture tag and valid checked on every word, edge peaks rejected.
+     - bench ``capture_edges``
+   * - DR-10
+     - clk_tx on the east edge with its root near x = 700 um: 3.77 ns of insertion, 3.95 ns derated.
+     - high
+     - Each clock pin at the edge point nearest its root; budget includes the wire.
+     - skew and insertion script after the tree and after routing
+   * - DR-11
+     - Island flops on the ungated root were clocked 2.15 ns before the gated registers at ss.
+     - high
+     - Island flops are sinks of the same tree, balanced with the gated branch.
+     - skew script; hold and removal at ff in sign-off
+   * - DR-12
+     - In shift mode the ring registers were clocked 2.1 ns from the mean, beyond 3% of 40 ns.
+     - high
+     - Balanced clk_scan trunk to the four muxes and a common latency below each.
+     - sign-off clock checks and skew script in shift mode
+   * - DR-13
+     - The macros' read ports faced the channels, and the default 40 um halo left no rows in a 60 um gap.
+     - medium
+     - Macros turned so read ports face the middle band, halo at most 10 um, tapped rows in the gaps.
+     - floorplan check; global-route overflow at the macros
+   * - DR-14
+     - A 64-word capture is shorter than the aligner's 159 words, and at 512 words one chain took longer than
+       the whole stop test.
+     - high
+     - capture_length 160 to 512; the stop test runs at the shortest settings and counts its transfers.
+     - bench ``stop_restart`` and ``capture_edges``
+   * - SR-1
+     - Chain 2 is muted, every pair is rejected and repeated, and the sequencer never leaves it. New settings
+       never apply, because the chain boundary never comes.
+     - high
+     - After max_rejects rejected pairs the visit ends without an update, with a status flag, as a chain
+       boundary.
+     - bench ``silent_chain``
+   * - SR-2
+     - The clk_tx root gate closes while clk_tx still runs, and the output register holds the last sample with
+       valid high, so the converter takes it again in every cycle.
+     - high
+     - ``tx_out_valid`` comes from an island register that is 1 only after an edge that passed the gate.
+     - bench ``stop_restart`` and ``lost_clock`` (valid checked in every cycle)
+   * - SR-3
+     - clk_tx alone is reset while the coefficient request is high. Waiting for idle on both sides leaves both
+       waiting forever.
+     - high
+     - Only senders wait for idle. A receiver follows the request's level, so it copies and acknowledges a held
+       request after its reset.
+     - bench ``resets``
+   * - SR-4
+     - clk_tx stopped or in soft reset blocks the ring, including the frame that would clear the soft reset.
+     - high
+     - Pending flag and held copy per domain; the ring never refuses a frame.
+     - bench ``config_stopped``
+   * - SR-5
+     - clk_core stopped while a capture runs; clk_tx stops and restarts unseen, and the reference has a gap that
+       the observation lacks, or the core waits forever.
+     - high
+     - Each writer holds an interrupted flag, set by its reset or a reopened gate during a capture, until the
+       request falls. clk_core then repeats the capture.
+     - bench ``stop_restart`` and ``resets``
+   * - SR-6
+     - With 128 updates per pair at 58 cycles, four coefficient sets need 59,392 core cycles, more than the
+       50,000 of the stop test.
+     - high
+     - ESTIMATE.max_updates limits the updates per pair; the stop test uses it.
+     - bench ``stop_restart`` (``FIGURE stop_transfers``)

@@ -1,0 +1,450 @@
+Interface
+=========
+
+Andong-TXIQ is one flat block, ``txiq``, with five clocks, one power-on reset and a serial configuration ring.
+This chapter gives what is seen at its ports and through its ring registers. The arithmetic behind the ports
+is in the specification.
+
+Ports
+-----
+
+All ports are single bits unless a width is given. Chain c uses bits 24c+23 to 24c of a 96-bit bus, with I in
+the upper 12 bits and Q in the lower 12 bits, both two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 
+     - Core clock, 79 MHz (12.658 ns), from the system PLL.
+   * - ``clk_tx``
+     - in
+     - 
+     - Transmit sample clock, 61.44 MHz (16.276 ns), from the converter interface. It stops with the carrier.
+   * - ``clk_orx``
+     - in
+     - 
+     - Observation sample clock, 61.44 MHz (16.276 ns), from the observation converter.
+   * - ``clk_ring``
+     - in
+     - 
+     - Configuration ring clock, 10 MHz (100 ns).
+   * - ``clk_scan``
+     - in
+     - 
+     - Scan shift clock, 25 MHz (40 ns). Used only when ``test_mode`` is 1.
+   * - ``por_n``
+     - in
+     - async
+     - Power-on reset, active low. Resets every domain.
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects ``clk_scan`` at every root mux and holds every asynchronous reset inactive.
+   * - ``scan_en``
+     - in
+     - static
+     - 1 shifts the scan chains. Drives the test enable of every clock gate.
+   * - ``scan_in[8:0]``
+     - in
+     - clk_scan
+     - Scan chain inputs. Chains 0 to 3 hold ``clk_tx`` registers, 4 to 6 ``clk_core``, 7 ``clk_orx`` and 8
+       ``clk_ring``.
+   * - ``scan_out[8:0]``
+     - out
+     - clk_scan
+     - Scan chain outputs. Low in functional mode.
+   * - ``tx_in_data[95:0]``
+     - in
+     - clk_tx
+     - Transmit samples, one complex sample per chain per cycle.
+   * - ``tx_in_valid``
+     - in
+     - clk_tx
+     - Marks the samples of this cycle valid. There is no backpressure.
+   * - ``tx_out_data[95:0]``
+     - out
+     - clk_tx
+     - Corrected samples.
+   * - ``tx_out_valid``
+     - out
+     - clk_tx
+     - ``tx_in_valid`` of the sample now on ``tx_out_data``. It is 0 in every cycle in which no new sample was
+       produced, such as while the ``clk_tx`` root gate is closed or the domain is in reset.
+   * - ``orx_in_data[23:0]``
+     - in
+     - clk_orx
+     - Observation sample from the shared loopback receiver.
+   * - ``orx_in_valid``
+     - in
+     - clk_orx
+     - Marks the observation sample valid.
+   * - ``lb_select[1:0]``
+     - out
+     - clk_core
+     - Chain switched to the loopback receiver.
+   * - ``lb_phase``
+     - out
+     - clk_core
+     - Loopback phase state, 0 for 0 degrees and 1 for 90 degrees.
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - clk_ring
+     - Serial frames from the previous node of the ring.
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - clk_ring
+     - Serial frames to the next node.
+   * - ``stop_req_core``, ``stop_req_tx``, ``stop_req_orx``
+     - in
+     - async
+     - Request to stop the domain's clock. Synchronized inside.
+   * - ``stop_ack_core``, ``stop_ack_tx``, ``stop_ack_orx``
+     - out
+     - own domain
+     - The domain has reached a safe point and its root gate is closed.
+
+Timing at the ports
+^^^^^^^^^^^^^^^^^^^
+
+Input budgets count from the mean clock arrival at the registers of the domain: ``tx_in_*`` 6.5 ns,
+``orx_in_*`` 7.3 ns and ``ring_in_*`` 40 ns of external delay. Output budgets are 8.1 ns for ``tx_out_*``,
+5.1 ns for ``lb_*`` and 40 ns for ``ring_out_*``. Minimum external delays are 0 ns. Data inputs are assumed to
+be driven by a sky130_fd_sc_hd__buf_4, clocks by a sky130_fd_sc_hd__clkbuf_8, and every output drives 20 fF.
+``stop_req_*`` and ``por_n`` are asynchronous. ``stop_ack_*`` is launched by a register of its own domain.
+
+Transmit path
+-------------
+
+A sample pair sampled on ``tx_in_*`` at rising edge n of ``clk_tx`` leaves on ``tx_out_*`` after edge n+3, so
+the downstream converter interface samples it at edge n+4. Invalid samples are corrected like valid ones and
+keep their valid bit. ``tx_out_valid`` falls to 0 in any cycle in which the root gate of ``clk_tx`` did not let
+the edge through, even while ``clk_tx`` itself runs. Input samples that arrive while the gate is closed are
+dropped.
+
+A coefficient set changes at a sample boundary: every output sample is computed with one complete set. After a
+reset of ``clk_tx`` the lanes use zero coefficients, so samples pass unchanged, until the estimator sends a new
+set for the chain.
+
+Loopback outputs
+----------------
+
+``lb_select`` and ``lb_phase`` change only between captures. After each change the sequencer waits
+``SETTLE.cycles`` clk_core cycles before it requests a capture. Both are 0 after a reset of ``clk_core``.
+
+Configuration ring
+------------------
+
+The ring carries 32-bit frames, most significant bit first, one bit per ``clk_ring`` cycle. A frame is the run
+of cycles in which ``ring_in_frame`` is 1, and it must be exactly 32 cycles long, followed by at least one cycle
+with ``ring_in_frame`` at 0. A frame of another length is dropped without effect and is not passed on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - write
+     - 1 writes ``data`` to ``address``, 0 reads it
+   * - 30:24
+     - address
+     - register address
+   * - 23:0
+     - data
+     - write data, ignored for a read
+
+The frame is taken in the first cycle in which ``ring_in_frame`` is sampled low. It is passed on to
+``ring_out_*`` starting one cycle later, as 32 cycles of ``ring_out_frame`` at 1, with the same write bit and
+address and with the data field replaced by the register's contents after the frame took effect. A read of an
+address with no register returns 0, and a write to it, or to a read-only register, has no effect. Since a frame
+needs 33 cycles to arrive, outgoing frames never overlap. The ring never refuses a frame: a write always
+updates the ring's copy of the register at once, whatever state the other domains are in.
+
+Registers
+^^^^^^^^^
+
+Every register lives in the ``clk_ring`` domain. Writes to a register of another domain are carried to that
+domain by its own four-phase transfer, described below, and reach its logic when that domain runs and is out
+of reset. Unused bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 10 10 55
+
+   * - Address
+     - Register
+     - Domain
+     - Reset
+     - Fields
+   * - 0x00
+     - CONTROL
+     - ring
+     - 0
+     - [0] soft reset of clk_core, [1] soft reset of clk_tx, [2] soft reset of clk_orx. A 1 holds the domain in
+       reset until it is written back to 0.
+   * - 0x01
+     - TX_CONFIG
+     - tx
+     - 0x00000F
+     - [3:0] correction enable per chain. A chain whose bit is 0 passes its input unchanged, with the same
+       latency.
+   * - 0x02
+     - ORX_CONFIG
+     - orx
+     - 0
+     - [0] conjugate: Q of the observation is negated before it is captured.
+   * - 0x03
+     - RUN
+     - core
+     - 0
+     - [3:0] chain enable, [4] run, [5] clear: while 1, each chain's estimator state is initialised again at
+       the start of its next pair.
+   * - 0x04
+     - CAPTURE
+     - core
+     - 160
+     - [9:0] capture_length in words. A write below 160 stores 160 and a write above 512 stores 512.
+   * - 0x05
+     - SETTLE
+     - core
+     - 64
+     - [15:0] clk_core cycles between a change of ``lb_select`` or ``lb_phase`` and the next capture request.
+   * - 0x06
+     - ALIGN
+     - core
+     - 0x001000
+     - [4:0] lag_base, the first lag of the 32-lag window; [23:8] threshold on the correlation peak.
+   * - 0x07
+     - ESTIMATE
+     - core
+     - 0x010006
+     - [3:0] forgetting exponent m; [13:4] max_updates per pair, 0 for no limit; [17:14] max_rejects, the
+       rejected pairs after which a chain is ended without an update (0 acts as 1).
+   * - 0x10
+     - STATUS_SELECT
+     - ring
+     - 0
+     - [5:0] status word to fetch from clk_core. Each write starts one fetch.
+   * - 0x11
+     - STATUS_DATA
+     - ring
+     - 0
+     - Read only. [23:0] the last status word fetched.
+   * - 0x12
+     - RING_STATUS
+     - ring
+     - 0
+     - Read only. [0] STATUS_DATA holds the word that STATUS_SELECT names; [1] a clk_core transfer is pending;
+       [2] a clk_tx transfer is pending; [3] a clk_orx transfer is pending; [4] clk_core is lost.
+
+The threshold, the magnitude it is compared with, the forgetting exponent's range and the estimator's use of
+``clear`` are given in the estimator chapter of the specification.
+
+Status words
+^^^^^^^^^^^^
+
+A write to STATUS_SELECT clears RING_STATUS[0] and asks clk_core for the named word. When the word arrives it is
+stored in STATUS_DATA and RING_STATUS[0] is set. While clk_core is stopped, gated or in reset the fetch waits.
+A word of more than one field is taken in one clk_core cycle. Words that belong together, such as a coefficient
+set, must be read with the transfer count before and after, and read again if the count moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Select
+     - Word
+     - Fields
+   * - 0
+     - SEQUENCER
+     - [1:0] chain being visited, [2] ``lb_phase``, [3] run active, [7:4] chains ended by max_rejects since
+       reset (sticky, one bit per chain), [8] estimator overflow (sticky), [23:12] pairs estimated, modulo 4096.
+   * - 1
+     - TRANSFERS
+     - [15:0] coefficient sets acknowledged by clk_tx, modulo 65536; [17:16] chain of the last set sent.
+   * - 2
+     - LAST_W0_RE
+     - [15:0] real part of image tap 0 of the last set sent.
+   * - 3
+     - LAST_W0_IM
+     - [15:0] imaginary part of image tap 0.
+   * - 4
+     - LAST_W1_RE
+     - [15:0] real part of image tap 1 (0 when IMAGE_TAPS is 1).
+   * - 5
+     - LAST_W1_IM
+     - [15:0] imaginary part of image tap 1.
+   * - 6
+     - LAST_LEAKAGE
+     - [11:0] real and [23:12] imaginary part of the leakage offset.
+   * - 7
+     - ALIGNMENT
+     - [5:0] lag of the last aligned pair, [6] that pair was accepted, [23:8] its peak magnitude.
+   * - 8
+     - REJECTS
+     - [15:0] pairs rejected by the aligner since reset.
+   * - 9
+     - UPDATES
+     - [15:0] updates in the last estimated pair.
+   * - 10
+     - UPDATE_INTERVAL
+     - [7:0] largest number of clk_core cycles between the starts of two consecutive updates of one pair, since
+       reset.
+
+Other selects return 0.
+
+Transfers between domains
+-------------------------
+
+Every transfer between clocks is a four-phase handshake whose request and acknowledge idle at 0, their reset
+value. The sender holds its data stable from one cycle before the request rises until it has seen the
+acknowledge. A receiver follows the request's level: when it sees the request high and its acknowledge low, it
+takes the held data and raises the acknowledge, and when it sees the request low it lowers the acknowledge. A
+receiver that leaves reset with the request high therefore takes the held data and acknowledges it. A sender
+that leaves reset waits until it sees the acknowledge low before it starts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - From
+     - To
+     - Transfer
+   * - clk_ring
+     - clk_core, clk_tx, clk_orx
+     - The domain's configuration words, one transfer per domain.
+   * - clk_ring
+     - clk_core
+     - Status fetch: STATUS_SELECT out, the status word back.
+   * - clk_core
+     - clk_tx
+     - Coefficient set: chain index and 88 bits.
+   * - clk_core
+     - clk_tx, clk_orx
+     - Capture request with pair, chain, length and tag; capture done and capture interrupted back.
+
+Configuration words
+^^^^^^^^^^^^^^^^^^^
+
+The ring keeps, for each domain, a pending flag and a held copy of that domain's registers. A write to one of
+the domain's registers sets the flag. While the domain's transfer is idle and the flag is set, the ring copies
+the registers into the held copy, raises the request and clears the flag. A write during a transfer therefore
+changes the ring's register at once and reaches the domain in the next transfer. The flag is also set while the
+domain's soft-reset bit is 1 and after ``por_n``, so a domain takes every word again when it leaves reset. A
+stopped or gated domain keeps the words it has, and takes any newer ones when its clock returns. One domain's
+transfer never waits for another's.
+
+clk_core applies new words only at a chain boundary, that is, when the sequencer starts a chain, including a
+chain ended by max_rejects. clk_tx and clk_orx apply them in the cycle after the transfer.
+
+Where requests meet
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two ring writes to one register
+     - The later one wins. A domain may see the earlier value for a while, and always ends with the later.
+   * - Ring write during a transfer to that domain
+     - Taken at once in the ring, carried by the next transfer.
+   * - Ring write while the domain is stopped or in reset
+     - Taken at once in the ring, carried when the domain runs and is out of reset.
+   * - Write to a soft-reset bit while any transfer waits
+     - Always taken at once. The reset acts at once.
+   * - Coefficient set ready while the previous set is unacknowledged
+     - The estimator waits. The previous set stays in the sender's shadow until clk_tx acknowledges it, so no
+       set is lost or merged.
+   * - Capture request while a writer is stopped, lost or in reset
+     - No pair starts while either writer is not alive. A pair in progress is abandoned and repeated.
+   * - Write port and read port of one capture macro
+     - The sequencer never reads a buffer that a capture is writing. A word is read only after both writers
+       reported done for its pair.
+   * - Aligner and estimator reads of one capture macro
+     - Never both: the sequencer gives each pair to one of them at a time. Should both ask, the aligner's read is
+       served.
+   * - Estimator port 0 of the state and weight macros
+     - Reads and writes never fall in the same cycle by schedule.
+   * - Status fetch while clk_core is gated
+     - The fetch request wakes clk_core.
+   * - ``stop_req`` while the domain is in reset
+     - No acknowledge until the reset ends and the domain reaches its safe point.
+
+Resets
+------
+
+Each of clk_core, clk_tx and clk_orx has its own reset: ``por_n`` or the domain's soft-reset bit in CONTROL.
+Both assert the reset asynchronously, and ``txiq_reset_sync`` releases it after two rising edges of the
+domain's own clock. The ring's reset is ``por_n`` alone. In ``test_mode`` every asynchronous reset is held
+inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - What a reset of this domain alone does
+   * - clk_core
+     - The sequencer returns to idle with ``lb_select`` and ``lb_phase`` at 0. A capture request falls, so both
+       writers abandon their capture. The aligner and estimator stop, and each chain's estimator state is
+       initialised again at its next pair. A coefficient set not yet copied by clk_tx is lost; the lanes keep the
+       sets they have. The core takes all its configuration words again and resumes if RUN.run is set.
+   * - clk_tx
+     - The lanes take zero coefficients, so samples pass unchanged, and ``tx_out_valid`` is 0 until valid samples
+       have passed the pipeline. The reference writer abandons its capture and reports it interrupted. A
+       coefficient set held by clk_core is copied again and acknowledged. TX_CONFIG is taken again.
+   * - clk_orx
+     - The observation writer abandons its capture and reports it interrupted. ORX_CONFIG is taken again.
+   * - ``por_n``
+     - All of the above and the ring: every register returns to its reset value.
+
+No port accepts a transfer while the logic behind it is in reset: ``tx_in_*`` and ``orx_in_*`` are ignored,
+``stop_ack_*`` stays 0, and ring frames are ignored while ``por_n`` is low.
+
+Minimum lengths
+^^^^^^^^^^^^^^^
+
+``por_n`` must be low for at least 400 ns, which is four ``clk_ring`` periods. The bound comes from the ring's
+frame receiver, which must see at least one ``clk_ring`` edge with the reset applied so that a frame in flight
+is discarded, plus margin for the flip-flops' minimum reset pulse. Every other flip-flop with a reset clears
+asynchronously, and the pipelines without a reset carry a valid bit that is cleared. Clocks may run or not
+during ``por_n``, but each domain needs two edges of its own clock after ``por_n`` rises before it leaves reset.
+
+A soft reset lasts from the frame that sets its bit to the frame that clears it, so it is at least 33
+``clk_ring`` cycles (3.3 us) long, which covers two edges of any running clock. The other domains' handshakes
+need no minimum length, because each side recovers by the rules above.
+
+Stop and restart
+----------------
+
+Each of clk_core, clk_tx and clk_orx may be stopped and restarted while the others run. The sequence for the
+integrator is:
+
+1. Raise ``stop_req_<domain>``.
+2. Wait for ``stop_ack_<domain>`` to be 1.
+3. Stop the clock.
+4. Restart the clock. The first pulse may be short.
+5. Lower ``stop_req_<domain>``.
+6. Wait for ``stop_ack_<domain>`` to be 0. The domain runs again.
+
+The domain acknowledges at its next safe point: for clk_tx after any coefficient copy in progress, for clk_core
+at the end of the current estimator update, and for clk_orx at once. It then closes its root gate. A capture
+that a stop interrupts is abandoned and repeated once both writers run again. A coefficient set in flight
+stays in the sender's shadow until clk_tx acknowledges it.
+
+A clock that stops without a request is detected by a monitor: clk_core watches clk_tx and clk_orx, and
+clk_ring watches clk_core. The monitor closes the lost domain's root gate asynchronously within about 100 ns
+(clk_tx, clk_orx) or 800 ns (clk_core) of the last edge. When the clock returns, the gate reopens only after 16
+clean edges, so a short first pulse never reaches the gated tree. Any capture in that domain is abandoned.
+RING_STATUS[4] shows a lost clk_core.

@@ -1,0 +1,396 @@
+Andong-TXIQ specification
+=========================
+
+Andong-TXIQ corrects transmit IQ imbalance and LO leakage on the four chains of a 4T4R small-cell radio and
+estimates the corrections itself from a shared loopback receiver. It is one flat level, ``txiq``, in sky130hd,
+with about 37,000 standard cells and six SRAM macros. The ports, registers, resets and the stop and restart
+sequence are given in the interface chapter. The estimator and the delay aligner are specified in their own
+chapter.
+
+Function
+--------
+
+Each of the four correction lanes computes, once per ``clk_tx`` cycle,
+
+.. code-block:: text
+
+   y[n] = sat12( x[n] + sum over k < IMAGE_TAPS of w[k] * conj(x[n-k]) + c )
+
+where x is the 12-bit complex input of the chain, w[k] are the image coefficients and c is the leakage offset.
+A loopback sequencer switches the shared observation receiver to one chain at a time, in its two phase states,
+and captures the lane output (the reference) and the observed signal into SRAM buffers. A delay aligner finds
+the lag between the two captures and the complex gain of the loop. A recursive least-squares estimator then
+solves jointly for the chain's image taps and leakage and for the observation path's own image term, and sends
+the new lane coefficients to ``clk_tx``.
+
+The reference is the lane output y, which is the sample sent to the converter. The residual image and leakage
+seen in the loopback are therefore those of the analog path alone, and the new coefficients are the negated
+estimates, independent of the coefficients in force.
+
+The sizing parameter ``IMAGE_TAPS`` is 1 or 2 and is 2 in this implementation. Each tap costs about 10,000
+cells across the four lanes.
+
+Lane arithmetic
+^^^^^^^^^^^^^^^
+
+Samples are two's complement, I in bits 23:12 and Q in bits 11:0 of a chain's 24-bit field. Image
+coefficients are signed 16-bit with 15 fraction bits (Q1.15) per component, and the leakage offset is signed
+12-bit in sample LSBs per component. For a chain with input x[n] = (xi, xq), the input of the previous cycle
+x[n-1], coefficients w[k] = (wr_k, wi_k) and c = (cr, ci):
+
+.. code-block:: text
+
+   acc_re = sum_k ( wr_k * xi[n-k] + wi_k * xq[n-k] )
+   acc_im = sum_k ( wi_k * xi[n-k] - wr_k * xq[n-k] )
+   img    = (acc + 2^14) >>> 15
+   yi     = sat12( xi + img_re + cr )
+   yq     = sat12( xq + img_im + ci )
+
+The product w times conj(x) is exact, the sum is exact, ``>>>`` is an arithmetic shift, so the rounding is
+half up, and sat12 clips to -2048 .. 2047. x[n-1] is the sample of the previous ``clk_tx`` cycle in which the
+root gate let the edge through, whatever its valid bit. When a chain's correction enable is 0, its coefficients
+are taken as zero and y equals x.
+
+The lane is four register stages: the input register, the product register, the image-sum register and the
+output register. A sample sampled at rising edge n leaves after edge n+3. The coefficient register is written by
+the coefficient receiver, and the leakage part is applied two cycles after the image part, so that every output
+sample uses exactly one set.
+
+Coefficient set
+^^^^^^^^^^^^^^^
+
+A set is 32 x IMAGE_TAPS + 24 bits, 88 at two taps, and travels with its 2-bit chain index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Field
+   * - 32k+15 : 32k
+     - real part of tap k
+   * - 32k+31 : 32k+16
+     - imaginary part of tap k
+   * - 32T+11 : 32T
+     - real part of the leakage, T = IMAGE_TAPS
+   * - 32T+23 : 32T+12
+     - imaginary part of the leakage
+
+Capture buffers
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 20 20 28
+
+   * - Instance
+     - Macro
+     - Port 0
+     - Port 1
+     - Contents
+   * - ``u_ref_ram0``
+     - 512x32
+     - clk_tx, write
+     - clk_core, read
+     - reference, pair A
+   * - ``u_ref_ram1``
+     - 512x32
+     - clk_tx, write
+     - clk_core, read
+     - reference, pair B
+   * - ``u_obs_ram0``
+     - 512x32
+     - clk_orx, write
+     - clk_core, read
+     - observation, 0 degrees (pair A)
+   * - ``u_obs_ram1``
+     - 512x32
+     - clk_orx, write
+     - clk_core, read
+     - observation, 90 degrees (pair B)
+   * - ``u_state_ram``
+     - 256x32
+     - clk_core, read and write
+     - unused
+     - inverse-correlation matrices P
+   * - ``u_weight_ram``
+     - 256x32
+     - clk_core, read and write
+     - unused
+     - weights and lane coefficients
+
+A capture writes ``capture_length`` consecutive cycles of its own clock, 160 to 512, from address 0. Word k is
+the k-th cycle of the capture:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 23:12
+     - I of the sample
+   * - 11:0
+     - Q of the sample
+   * - 24
+     - valid bit of the sample (``tx_out_valid`` or ``orx_in_valid``)
+   * - 27:25
+     - capture tag, counted up by the sequencer for every capture request
+   * - 31:28
+     - zero
+
+The reference writer stores the selected chain's lane output together with its output valid, exactly as they
+leave on ``tx_out_*``. The observation writer stores the registered ``orx_in_data`` and ``orx_in_valid``, with Q
+negated when ORX_CONFIG.conjugate is 1. A word is used by the aligner and estimator only when its address is
+below ``capture_length``, its tag equals that of the capture and its valid bit is 1 (DR-9). The SRAMs are not
+reset, and the tag keeps a word from an older capture out of use.
+
+The macros give read data after the falling edge of their clock. Each read port therefore has a 32-bit register
+at the macro's pins, clocked by the port's clock, with no logic between. A read address launched by edge t is
+sampled by the macro at edge t+1 and its word is in the pin register after edge t+2.
+
+Loopback sequencer
+^^^^^^^^^^^^^^^^^^
+
+The sequencer visits the enabled chains in turn, in the order 0, 1, 2, 3, starting after the last chain it
+visited. A visit is a chain boundary: the sequencer takes the clk_core configuration words that have arrived
+since the last boundary, and only then. For chain c it
+
+1. drives ``lb_select`` = c and ``lb_phase`` = 0, waits SETTLE.cycles and captures pair A into ``u_ref_ram0``
+   and ``u_obs_ram0``;
+2. starts the aligner on pair A. A rejected pair is captured again from step 1. An accepted pair is handed to
+   the estimator, which takes it when it has finished its previous pair;
+3. drives ``lb_phase`` = 1, waits SETTLE.cycles and captures pair B into ``u_ref_ram1`` and ``u_obs_ram1``, once
+   the estimator has finished with pair B of the previous chain;
+4. starts the aligner on pair B. A rejected pair is captured again from step 3. An accepted pair is handed to
+   the estimator with the instruction to send the chain's coefficients after it;
+5. moves on to the next chain while the estimator works on pair B.
+
+After max_rejects rejected pairs within one visit, the sequencer ends the visit without a coefficient update,
+sets the chain's bit in status word SEQUENCER and moves to the next chain, which is a chain boundary like any
+other. A silent chain or a wrong lag window or threshold therefore never blocks the other chains, and a
+corrected setting takes effect at the next boundary.
+
+The estimator works on pair A of a chain while pair B is captured and aligned, and on pair B while the next
+chain's pair A is captured and aligned. The aligner and the estimator never hold the same pair.
+
+A capture starts only while clk_core sees both writers alive: running, out of reset, not stopped and with no
+lost clock. The sequencer raises the capture request with the pair, the chain, the length and a new tag, and
+lowers it once both writers have reported done. If either writer reports the capture interrupted, or either
+stops being alive before both are done, the request is lowered and the capture is repeated once both writers
+are alive and idle. An interrupted or abandoned capture is not a rejection.
+
+When RUN.run is 0 or no chain is enabled, the sequencer finishes the visit in progress and then idles. With the
+sequencer idle and the aligner and estimator done, the clk_core root gate closes until a ring transfer or a
+status fetch arrives.
+
+Aligner and estimator
+^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: estimator.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 30 30
+
+   * - Clock
+     - Period (ns)
+     - Uncertainty setup / hold (ns)
+     - Sinks
+     - Pin
+   * - clk_core
+     - 12.658
+     - 0.38 / 0.05
+     - core registers, port 1 of the capture macros, port 0 of the estimator macros
+     - north, above the core root
+   * - clk_tx
+     - 16.276
+     - 0.49 / 0.05
+     - lanes, coefficient receiver, reference writer, port 0 of the reference macros
+     - west, middle of the lane band
+   * - clk_orx
+     - 16.276
+     - 0.49 / 0.05
+     - observation writer, port 0 of the observation macros
+     - south, by the observation writer
+   * - clk_ring
+     - 100
+     - 3.0 / 0.05
+     - ring registers
+     - north-east
+   * - clk_scan
+     - 40
+     - 1.2 / 0.05
+     - every register, shift mode only
+     - north, centre
+
+All clocks are asynchronous to each other. Each of clk_core, clk_tx and clk_orx enters its domain's root mux
+(``txiq_clock_mux``, which passes clk_scan when ``test_mode`` is 1) and then its root gate (``txiq_clock_gate``,
+an sdlclkp whose test enable is ``scan_en``). The ring domain has a root mux and no gate, because it must
+always accept a frame. Units inside a domain have their own clock gates, all instantiated as
+``txiq_clock_gate``. Synthesis infers no clock gate (DR-4).
+
+A control island on the ungated side of each root gate holds the stop controller, the reset synchronizer, the
+clock monitors and the synchronizers that must run while the domain is gated. Island registers are sinks of the
+same clock tree as the gated registers and are balanced with them within the skew limit (DR-11).
+
+The root gate is open when the domain is out of its stop and lost-clock states and, for clk_orx, when a capture
+request, a capture or a configuration transfer is in progress, and for clk_core when the sequencer, the
+aligner, the estimator, a handshake or a ring transfer is busy. clk_tx is gated only by stop and lost clock.
+
+Clock monitors
+^^^^^^^^^^^^^^
+
+The island of clk_tx and of clk_orx toggles a flip-flop on every edge, and that of clk_core toggles one every
+16 edges. clk_core synchronizes the clk_tx and clk_orx toggles and declares the clock lost after 8 of its own
+cycles without a change. clk_ring does the same for clk_core after 8 of its cycles. A lost clock clears the
+domain's gate enable asynchronously, which the sdlclkp latch takes while the clock is low. When the toggles
+resume the lost indication is released through a two-stage synchronizer in the lost domain, which then counts
+16 edges of its own clock before the gate may reopen (DR-8).
+
+Resets
+^^^^^^
+
+Each domain's reset and its minimum length are given in the interface chapter. A register that holds control
+state has an asynchronous reset. Datapath registers without a reset travel beside a valid bit that has one.
+
+Modes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - clk_core, clk_tx, clk_orx, clk_ring
+   * - ``shift``
+     - 1
+     - 1
+     - clk_scan only, through the four root muxes and the gates' test enables
+
+Full scan uses sdfrtp flip-flops where a register has a reset and sdfxtp where it has none. The nine chains
+never cross a domain, are stitched by location after global placement and never end on the first stage of a
+synchronizer. In shift mode clk_scan reaches the four muxes through a balanced trunk, and the tree below each
+mux is built to one common latency, with the small domains padded at their roots (DR-12).
+
+Crossings
+---------
+
+Every transfer between clocks is a four-phase level handshake, described in the interface chapter, whose data
+is held stable while it crosses. Each crossing signal enters its receiving domain through a ``txiq_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - clk_ring
+     - each domain
+     - configuration words
+     - held, four-phase per domain
+   * - clk_ring
+     - clk_core
+     - status fetch
+     - held, four-phase, word held back
+   * - clk_core
+     - clk_tx
+     - coefficient set
+     - held in the sender's shadow, four-phase
+   * - clk_core
+     - clk_tx, clk_orx
+     - capture request
+     - held, four-phase; the writer aborts when the request falls
+   * - clk_tx, clk_orx
+     - clk_core
+     - capture done, interrupted, alive
+     - levels, synchronized
+   * - clk_tx, clk_orx
+     - clk_core
+     - capture data
+     - through the macros, read only after done
+   * - clk_tx, clk_orx, clk_core
+     - clk_core, clk_ring
+     - clock monitor toggles
+     - synchronized; the lost level clears the gate enable asynchronously
+   * - ring bits, ``por_n``
+     - each domain
+     - resets
+     - ``txiq_reset_sync``
+   * - ``stop_req_*``
+     - own domain
+     - stop request
+     - ``txiq_sync``
+
+In the constraints every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` to one period of
+the faster clock and freed from hold, each with its reason.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4:1 with its long edges north and south, sized so that the synthesized cells and
+the macros fill 46% of it. The macros take 1.52 mm2 (four 683.1 x 416.5 um and two 479.8 x 397.5 um). Signals
+route on met1 to met4. The power grid uses met1 rails and met4 and met5 straps, with a macro grid over the
+SRAMs.
+
+The macros stand in two rows, 70 um in from the core's north and south edges, so that a channel along each of
+those edges takes the write-side logic and the pins. From west to east the north row holds ``u_ref_ram0``,
+``u_ref_ram1`` and ``u_state_ram``, and the south row ``u_obs_ram0``, ``u_obs_ram1`` and ``u_weight_ram``, with
+60 um between macros and a halo of at most 10 um. The macros are turned so that the read ports of the capture
+macros and port 0 of the estimator macros face the middle band (DR-13). The middle band holds the four lanes in
+its west half, stacked in the order of the west pins, and the capture reader, aligner, estimator and sequencer
+in its east half, with the estimator between its two macros. The observation writer lies in the south channel
+by its pins, the reference writer in the north channel, and the ring with the north control pins in the
+north-east corner.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Budget
+     - Plan
+   * - lane stage at ss
+     - 16.276 - 0.49 - 5% = 15.0 ns
+     - about 12 ns of logic per stage
+   * - estimator stage at ss
+     - 12.658 - 0.38 - 5% = 11.7 ns
+     - 18 x 18 product in two stages
+   * - SRAM read
+     - data after the falling edge plus a 10% derate
+     - register at the macro pins
+   * - insertion delay
+     - 3.5 ns
+     - pin to root at 0.55 ns/mm, mux 0.3, gate 0.4, tree 2.0: 3.3 ns with derate (DR-10)
+   * - skew within a domain
+     - 0.6 ns
+     - island and macro clock pins balanced with the register tree, in both modes
+   * - port registers
+     - within 500 ps of the domain's mean arrival
+     - on the main tree
+   * - static IR drop
+     - 3% per rail
+     - fed at the met5 strap ends on the west and east edges
+   * - idle standard-cell power
+     - 15% of full load
+     - root gates closed, about 10%
+   * - update rate
+     - 64 clk_core cycles
+     - see the estimator chapter
+
+The SRAMs have typical Liberty only, so every timing figure through them is an estimate and carries a 10%
+derate.

@@ -1,0 +1,37 @@
+include = "signoff/txiq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/txiq/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/txiq/base/6_final.odb"
+gds = "build/flow/results/sky130hd/txiq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+reason = "scan flip-flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
+stage = "layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["stop_req_core", "stop_req_tx", "stop_req_orx"]
+reason = "outside pins, asynchronous by the specification"
+
+[power]
+mode = "func"
+workload = "test=workload"
