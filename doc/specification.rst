@@ -48,8 +48,9 @@ x[n-1], coefficients w[k] = (wr_k, wi_k) and c = (cr, ci):
 
 The product w times conj(x) is exact, the sum is exact, ``>>>`` is an arithmetic shift, so the rounding is
 half up, and sat12 clips to -2048 .. 2047. x[n-1] is the sample of the previous ``clk_tx`` cycle in which the
-root gate let the edge through, whatever its valid bit. When a chain's correction enable is 0, its coefficients
-are taken as zero and y equals x.
+root gate let the edge through, whatever its valid bit, and 0 for the first sample after a reset of clk_tx. When a chain's correction enable is 0, its coefficients
+are taken as zero and y equals x. The enable travels with the input sample: it applies to the samples sampled
+from the cycle after the configuration transfer.
 
 The lane is four register stages: the input register, the product register, the image-sum register and the
 output register. A sample sampled at rising edge n leaves after edge n+3. The coefficient register is written by
@@ -141,7 +142,7 @@ the k-th cycle of the capture:
 
 The reference writer stores the selected chain's lane output together with its output valid, exactly as they
 leave on ``tx_out_*``. The observation writer stores the registered ``orx_in_data`` and ``orx_in_valid``, with Q
-negated when ORX_CONFIG.conjugate is 1. A word is used by the aligner and estimator only when its address is
+negated when ORX_CONFIG.conjugate is 1 (a Q of -2048 becomes 2047). A word is used by the aligner and estimator only when its address is
 below ``capture_length``, its tag equals that of the capture and its valid bit is 1 (DR-9). The SRAMs are not
 reset, and the tag keeps a word from an older capture out of use.
 

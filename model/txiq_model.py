@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+import capture
+import lane
+import system
+from lane import CoefficientSet, pack_sample, wrap
+
+MODEL = Path(__file__).resolve().parent
+ROOT = MODEL.parent
+
+VECTOR_FILE = ROOT / "tests" / "cases" / "model" / "lane_vectors.hex"
+REPORT_DIR = ROOT / "build" / "model"
+VECTOR_SEED = 0x7819
+VECTOR_WORD_BITS = 168
+CONVERGENCE_ROUNDS = 6
+P_RANGE_ROUNDS = 60
+CORNER_SAMPLES = (-2048, -2047, -1025, -1024, -1, 0, 1, 1023, 1024, 2046, 2047)
+FLOATING_POINT = False
+
+
+def estimator_models():
+    """The bit-exact estimator and aligner when their modules exist, else the floating-point stand-ins.
+
+    A module that exists but fails to import stops the run, so a broken model is never replaced
+    silently by the stand-in.
+    """
+    bit_exact = not FLOATING_POINT
+    estimator = system.BitExactEstimator() if bit_exact and (MODEL / "estimator.py").exists() else system.FloatEstimator()
+    aligner = system.BitExactAligner() if bit_exact and (MODEL / "aligner.py").exists() else system.FloatAligner()
+    return estimator, aligner
+
+
+# lane vectors
+
+def vector_segments():
+    """Segments of (name, set, enable, samples); samples[0] primes x[n-1] of the first line."""
+    rng = random.Random(VECTOR_SEED)
+
+    def signed(bits):
+        return wrap(rng.getrandbits(bits), bits)
+
+    def random_set(tap_bits, leakage_bits):
+        taps = tuple((signed(tap_bits), signed(tap_bits)) for _ in range(lane.IMAGE_TAPS))
+        return CoefficientSet(taps, (signed(leakage_bits), signed(leakage_bits)))
+
+    def sample():
+        choice = rng.getrandbits(2)
+        if choice == 0:
+            return CORNER_SAMPLES[rng.getrandbits(8) % len(CORNER_SAMPLES)]
+        if choice == 1:
+            return signed(7)
+        return signed(12)
+
+    def samples(count):
+        return [(sample(), sample()) for _ in range(count + 1)]
+
+    def corner_samples():
+        pairs = [(i, q) for i in CORNER_SAMPLES for q in CORNER_SAMPLES]
+        return [(0, 0)] + pairs
+
+    small_grid = [(0, 0)] + [(i, q) for i in range(-3, 4) for q in range(-3, 4)]
+    segments = [
+        ("zero set", CoefficientSet.zero(), True, corner_samples()),
+        ("rounding ties", CoefficientSet(((16384, 0), (0, 16384))), True, small_grid),
+        ("rounding ties, negative taps", CoefficientSet(((-16384, 0), (0, -16384))), True, small_grid),
+        ("leakage at the rails", CoefficientSet(((0, 0), (0, 0)), (2047, -2048)), True, corner_samples()),
+        ("leakage at the other rails", CoefficientSet(((0, 0), (0, 0)), (-2048, 2047)), True, corner_samples()),
+        ("largest positive taps", CoefficientSet(((32767, 32767), (32767, -32768)), (2047, 2047)), True, corner_samples()),
+        ("largest negative taps", CoefficientSet(((-32768, -32768), (-32768, -32768)), (-2048, -2048)), True,
+         corner_samples()),
+        ("tap 1 only", CoefficientSet(((0, 0), (signed(16), signed(16)))), True, samples(64)),
+    ]
+    for index in range(4):
+        segments.append((f"small random set {index}", random_set(12, 6), True, samples(64)))
+    for index in range(3):
+        segments.append((f"full-range random set {index}", random_set(16, 12), True, samples(64)))
+    segments.append(("correction disabled", random_set(16, 12), False, samples(64)))
+    return segments, rng
+
+
+def lane_vectors():
+    """Vector words for the lane testbench, 168 bits each.
+
+    [167:80] coefficient set (88 bits, the coefficient set format), [79] end marker, [78] valid bit
+    of x[n], expected beside y[n], [77] first line of a segment, [76] correction enable, [71:48]
+    x[n-1], [47:24] x[n], [23:0] expected y[n]. Samples carry I in the upper and Q in the lower 12
+    bits, and the other bits are 0. Inside a segment x[n-1] of a line is x[n] of the line before, so the bench can stream a
+    segment one sample per cycle after loading the set and priming the lane with x[n-1] of its first
+    line, and expect y[n] after edge n+3. The file ends with one word that has only the end marker
+    set, because a two-state simulator cannot tell an unloaded entry from a loaded one.
+    """
+    segments, rng = vector_segments()
+    words = []
+    for _name, coefficient_set, enable, stream in segments:
+        previous = stream[0]
+        for position, current in enumerate(stream[1:]):
+            yi, yq = lane.correct_sample([current, previous], coefficient_set, enable)
+            valid = 0 if rng.getrandbits(3) == 0 else 1
+            word = coefficient_set.pack() << 80
+            word |= valid << 78 | int(position == 0) << 77 | int(enable) << 76
+            word |= pack_sample(*previous) << 48 | pack_sample(*current) << 24 | pack_sample(yi, yq)
+            words.append(word)
+            previous = current
+    return words, len(segments)
+
+
+def vector_text():
+    words, segment_count = lane_vectors()
+    digits = VECTOR_WORD_BITS // 4
+    header = [
+        "// Generated by `python3 model/txiq_model.py vectors` from the lane model; regenerate, do not edit.",
+        f"// Lane vectors at IMAGE_TAPS = 2: {len(words)} vectors in {segment_count} segments and an end marker, "
+        f"one {VECTOR_WORD_BITS}-bit word ({digits} hex digits) per line.",
+        "//   [167:80] coefficient set, 88 bits in the coefficient set format",
+        "//   [79]     end marker, the only bit set in the last line",
+        "//   [78]     valid bit of x[n], expected on the output beside y[n]",
+        "//   [77]     first line of a segment: the set and the enable change here",
+        "//   [76]     correction enable",
+        "//   [71:48]  x[n-1]   [47:24] x[n]   [23:0] expected y[n], I in the upper and Q in the lower 12 bits",
+        "//   other bits are 0",
+        "// Inside a segment x[n-1] of a line is x[n] of the line before. A bench can load the set, prime the",
+        "// lane with x[n-1] of the first line, stream the segment one sample a cycle and expect y[n] after",
+        "// edge n+3.",
+    ]
+    lines = [f"{word:0{digits}x}" for word in words + [1 << 79]]
+    return "\n".join(header + lines) + "\n"
+
+
+def read_vector_file(path=VECTOR_FILE):
+    words = []
+    for line in path.read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if line:
+            words.append(int(line, 16))
+    return words
+
+
+def write_vectors():
+    VECTOR_FILE.parent.mkdir(parents=True, exist_ok=True)
+    VECTOR_FILE.write_text(vector_text())
+    print(f"wrote {VECTOR_FILE.relative_to(ROOT)} ({len(read_vector_file()) - 1} vectors)")
+
+
+# self-checks
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failures = []
+
+    def check(self, name, condition, detail=""):
+        line = f"{'pass' if condition else 'FAIL'}  {name}" + (f": {detail}" if detail else "")
+        print(line, flush=True)
+        self.lines.append(line)
+        if not condition:
+            self.failures.append(name)
+
+    def note(self, text):
+        print(f"      {text}", flush=True)
+        self.lines.append(f"      {text}")
+
+
+def check_lane(report):
+    half = CoefficientSet(((16384, 0), (0, 0)))
+    ties = [lane.correct_sample([(x, 0), (0, 0)], half)[0] for x in (1, -1, 3, -3)]
+    report.check("rounding half up", ties == [2, -1, 5, -4], f"x + 0.5 x for x = 1, -1, 3, -3 gives {ties}")
+
+    high = CoefficientSet(((0, 32767), (0, 0)), (5, 5))
+    low = CoefficientSet(((0, 32767), (0, 0)), (-5, -5))
+    top = lane.correct_sample([(2047, 2047), (0, 0)], high)
+    bottom = lane.correct_sample([(-2048, -2048), (0, 0)], low)
+    report.check("saturation at both rails", top == (2047, 2047) and bottom == (-2048, -2048), f"{top} {bottom}")
+
+    largest = CoefficientSet(((-32768, -32768), (-32768, -32768)), (0, 0))
+    extreme = lane.correct_sample([(-2048, -2048), (-2048, -2048)], largest)
+    report.check("largest image sum", extreme == (2047, -2048), f"{extreme}")
+
+    disabled = lane.correct_sample([(123, -456), (7, 8)], CoefficientSet(((1000, 2000), (3000, 4000)), (9, 9)), False)
+    report.check("disabled chain passes x", disabled == (123, -456))
+
+    rng = np.random.default_rng(5)
+    mismatches = 0
+    for _ in range(20):
+        taps = tuple((int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(2))
+        coefficient_set = CoefficientSet(taps, (int(rng.integers(-2048, 2048)), int(rng.integers(-2048, 2048))))
+        xi = rng.integers(-2048, 2048, 200)
+        xq = rng.integers(-2048, 2048, 200)
+        yi, yq = lane.correct_stream(xi, xq, coefficient_set, True, [(int(xi[0]), int(xq[0]))])
+        history = (int(xi[0]), int(xq[0]))
+        for n in range(200):
+            current = (int(xi[n]), int(xq[n]))
+            if lane.correct_sample([current, history], coefficient_set) != (yi[n], yq[n]):
+                mismatches += 1
+            history = current
+    report.check("stream and sample arithmetic agree", mismatches == 0, f"{mismatches} of 4000 differ")
+
+
+def check_pipeline(report):
+    rng = np.random.default_rng(6)
+    pipeline = lane.LanePipeline()
+    sets = [CoefficientSet.zero()]
+    for _ in range(8):
+        taps = tuple((int(rng.integers(-8000, 8000)), int(rng.integers(-8000, 8000))) for _ in range(2))
+        sets.append(CoefficientSet(taps, (int(rng.integers(-200, 200)), int(rng.integers(-200, 200)))))
+    samples = [(int(rng.integers(-2048, 2048)), int(rng.integers(-2048, 2048))) for _ in range(400)]
+    enables = [bool(rng.random() > 0.1) for _ in samples]
+    write_edges = {40 + 37 * index: index for index in range(1, len(sets))}
+    outputs = []
+    for edge, sample in enumerate(samples + [(0, 0)] * 3):
+        if edge in write_edges:
+            pipeline.write_set(sets[write_edges[edge]], write_edges[edge])
+        (y, valid, set_id) = pipeline.edge(sample, 1, enables[edge] if edge < len(samples) else True)
+        outputs.append((y, set_id))
+
+    wrong = 0
+    used = []
+    for n in range(1, len(samples)):
+        y, set_id = outputs[n + lane.PIPELINE_EDGES - 1]
+        expected = lane.correct_sample([samples[n], samples[n - 1]], sets[set_id], enables[n])
+        wrong += expected != y
+        used.append(set_id)
+    ordered = all(a <= b for a, b in zip(used, used[1:]))
+    report.check("pipeline latency of 4 edges", wrong == 0, f"{wrong} of {len(samples) - 1} outputs differ")
+    report.check("one set per sample, switched at a sample boundary",
+                 ordered and sorted(set(used)) == list(range(len(sets))), f"{len(sets) - 1} switches")
+
+    first = min(edge for edge in write_edges)
+    boundary = next(n for n, set_id in enumerate(used, start=1) if set_id == 1)
+    report.check("write at edge w reaches the sample taken at edge w", boundary == first, f"w = {first}, n = {boundary}")
+
+
+def check_packing(report):
+    rng = np.random.default_rng(7)
+    wrong = 0
+    for _ in range(500):
+        taps = tuple((int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(2))
+        coefficient_set = CoefficientSet(taps, (int(rng.integers(-2048, 2048)), int(rng.integers(-2048, 2048))))
+        chain = int(rng.integers(0, 4))
+        word = coefficient_set.pack()
+        wrong += word >> 88 != 0
+        wrong += CoefficientSet.unpack(word) != coefficient_set
+        wrong += lane.unpack_transfer(lane.pack_transfer(chain, coefficient_set)) != (chain, coefficient_set)
+    report.check("set packing round trip", wrong == 0, "500 random sets, 88 bits with the chain index above")
+
+    fields = CoefficientSet(((0x1234, -2), (-0x8000, 0x7FFF)), (-1, 0x123)).pack()
+    layout = (fields & 0xFFFF, fields >> 16 & 0xFFFF, fields >> 32 & 0xFFFF, fields >> 48 & 0xFFFF,
+              fields >> 64 & 0xFFF, fields >> 76 & 0xFFF)
+    report.check("set field positions", layout == (0x1234, 0xFFFE, 0x8000, 0x7FFF, 0xFFF, 0x123),
+                 " ".join(f"{value:x}" for value in layout))
+
+
+def check_capture(report):
+    clamps = {value: capture.clamp_length(value) for value in (0, 64, 159, 160, 300, 512, 513, 1023)}
+    expected = {0: 160, 64: 160, 159: 160, 160: 160, 300: 300, 512: 512, 513: 512, 1023: 512}
+    report.check("capture length clamp", clamps == expected, f"{clamps}")
+
+    word = capture.pack_word(-2048, 2047, 1, 5)
+    report.check("capture word fields", capture.unpack_word(word) == (-2048, 2047, 1, 5) and word >> 28 == 0,
+                 f"{word:08x}")
+
+    rules = (
+        capture.word_usable(word, 10, 160, 5),
+        not capture.word_usable(word, 160, 160, 5),
+        not capture.word_usable(word, 10, 160, 4),
+        not capture.word_usable(capture.pack_word(1, 1, 0, 5), 10, 160, 5),
+    )
+    report.check("usable word rules", all(rules), "address below length, own tag, valid set")
+
+    buffer = capture.CaptureBuffer(np.random.default_rng(8))
+    ones = np.ones(512, dtype=np.int64)
+    buffer.write(ones, ones, ones, 3, 512)
+    buffer.write(ones, ones, ones, 4, 256)
+    indices = capture.update_indices(buffer.words, buffer.words, 256, 4, 20)
+    report.check("updates only on written words", indices[0] == 1 and indices[-1] == 235 and len(indices) == 235,
+                 f"length 256, lag 20: updates {indices[0]} to {indices[-1]}")
+
+    valid = ones.copy()
+    valid[100] = 0
+    buffer.write(ones, ones, valid, 5, 160)
+    indices = set(capture.update_indices(buffer.words, buffer.words, 160, 5, 0).tolist())
+    report.check("invalid y[n] removes updates n and n+1", 100 not in indices and 101 not in indices and 99 in indices)
+
+
+def check_sequencer(report):
+    model = system.default_system(noise=0.0, valid_probability=1.0)
+    sequencer = system.Sequencer(model, system.FloatAligner(), system.FloatEstimator(),
+                                 system.CoreConfig(chain_enable=0b1010, run=True))
+    order = [sequencer.visit().chain for _ in range(4)]
+    sequencer.write(chain_enable=0b0101)
+    order.append(sequencer.visit().chain)
+    order.append(sequencer.visit().chain)
+    report.check("visit order and chain boundary", order == [1, 3, 1, 3, 0, 2], f"{order}")
+
+    model.interruptions = {model.capture_count + 1: 40, model.capture_count + 2: 100}
+    visit = sequencer.visit()
+    captures = [entry for entry in sequencer.trace if entry[0] == "capture"][-4:]
+    tags = [entry[3] for entry in captures]
+    report.check("interrupted captures repeated with new tags, no reject",
+                 visit.captures == 2 and visit.rejects == 0 and [entry[4] for entry in captures] == [False, False, True, True]
+                 and len(set(tags)) == 4, f"tags {tags}")
+
+    model.chains[2].path = system.AnalogPath((0j, 0j), 0j)
+    model.chains[2].source = system.TransmitSource(rms=0.0)
+    sequencer.write(max_rejects=3)
+    ended = sequencer.visit()
+    following = sequencer.visit()
+    report.check("silent chain ended after max_rejects", ended.chain == 2 and ended.ended_by_rejects
+                 and ended.rejects == 3 and sequencer.ended_chains == 0b0100 and following.chain == 0
+                 and following.coefficients is not None, f"rejects {ended.rejects}, next chain {following.chain}")
+
+    sequencer.write(run=False)
+    report.check("idle when run is 0", sequencer.visit() is None)
+
+
+def check_phase_normalisation(report):
+    _, aligner = estimator_models()
+    clean = system.default_system(noise=0.0, valid_probability=1.0)
+    for chain in clean.chains:
+        chain.path = system.AnalogPath((0j, 0j), 0j)
+    clean.loopback = system.Loopback(gain=0.5, image=0j, delay=9, noise=0.0)
+    errors = []
+    for pair in (0, 1):
+        clean.capture_pair(0, pair, 160, 1)
+        reference = clean.reference[pair].words
+        observation = clean.observation[pair].words
+        alignment = aligner.align(reference, observation, 160, 1, 0, 16)
+        gain = system.inverse_gain_value(alignment)
+        y = capture.word_samples(reference[1:100])
+        o = capture.word_samples(observation[1 + alignment.lag: 100 + alignment.lag])
+        errors.append(np.sqrt(np.mean(np.abs(o * gain - y) ** 2) / np.mean(np.abs(y) ** 2)))
+        if pair:
+            errors.append(np.sqrt(np.mean(np.abs(o * gain * -1j - y) ** 2) / np.mean(np.abs(y) ** 2)))
+    report.check("each pair normalised by its own gain, no extra rotation", max(errors[:2]) < 0.01 and errors[2] > 1,
+                 f"relative error pair A {errors[0]:.4f}, pair B {errors[1]:.4f}, pair B rotated again {errors[2]:.2f}")
+
+
+def check_convergence(report):
+    estimator, aligner = estimator_models()
+    report.note(f"estimator: {estimator.name}, aligner: {aligner.name}")
+    start = time.time()
+    model, sequencer, history = system.converge(estimator, aligner, rounds=CONVERGENCE_ROUNDS)
+    image_errors = [max(error[0] for error in round_errors) for round_errors in history]
+    leakage_errors = [max(error[1] for error in round_errors) for round_errors in history]
+    report.note("largest image tap error per round: " + " ".join(f"{value:.1e}" for value in image_errors))
+    report.note("largest leakage error per round (LSB): " + " ".join(f"{value:.1f}" for value in leakage_errors))
+
+    residuals = [model.image_residual(chain) for chain in range(system.CHAINS)]
+    report.check("two image taps converge in every chain", image_errors[-1] < 2e-3, f"{image_errors[-1]:.1e}")
+    report.check("leakage converges in every chain", leakage_errors[-1] <= 1.5, f"{leakage_errors[-1]:.1f} LSB")
+    report.check("residual image below -50 dBc", max(r[0] for r in residuals) < -50,
+                 " ".join(f"{r[0]:.1f}" for r in residuals) + " dBc")
+    report.check("residual leakage within 2 LSB", max(r[1] for r in residuals) < 2.0,
+                 " ".join(f"{r[1]:.2f}" for r in residuals) + " LSB")
+
+    target = system.observation_image(model)
+    observed = [estimator.estimates(chain)[2] for chain in range(system.CHAINS)]
+    worst = max(abs(value - target) for value in observed)
+    report.check("observation image separated in both phase states", worst < 2e-3,
+                 f"estimate {observed[0]:.4f}, expected {target:.4f}")
+
+    reference = system.default_system()
+    before = reference.image_residual(0)[0]
+    image, leakage, _ = estimator.estimates(0)
+    wrong_convention = lane.lane_set_from_estimate(image, leakage)
+    reference.chains[0].coefficients = wrong_convention
+    wrong = reference.image_residual(0)
+    report.check("negated conjugate required for the lanes", wrong[0] > -30 and residuals[0][0] < -50,
+                 f"chain 0 uncorrected {before:.1f} dBc, -w {wrong[0]:.1f} dBc and {wrong[1]:.0f} LSB, "
+                 f"-conj(w) {residuals[0][0]:.1f} dBc")
+    report.note(f"{sequencer.pairs_estimated} pairs, {model.transfers} sets sent, {time.time() - start:.1f} s")
+
+
+def check_p_range(report):
+    estimator, aligner = estimator_models()
+    shift = system.SMALLEST_FORGET_SHIFT
+    config = system.CoreConfig(chain_enable=0b0001, run=True, forget_shift=shift)
+    system.converge(estimator, aligner, rounds=P_RANGE_ROUNDS, config=config)
+    history = [entry for entry in estimator.p_history if entry[0] == 0]
+    if isinstance(estimator, system.BitExactEstimator):
+        largest = max(entry[1] for entry in history)
+        smallest = min(entry[2] for entry in history)
+        exponents = [entry[3] for entry in history]
+        overflow = any(entry[4] for entry in history)
+        report.check(f"P words in range over {len(history)} captures at m = {shift}",
+                     not overflow and largest < 1 << 31 and smallest > 0,
+                     f"largest word 2^{np.log2(largest):.2f} (limit 2^31), smallest diagonal 2^{np.log2(smallest):.1f}, "
+                     f"scale exponent {min(exponents)} .. {max(exponents)}, overflow flag {int(overflow)}")
+    else:
+        settled = history[len(history) // 3:]
+        early = max(entry[1] for entry in history[len(history) // 3: 2 * len(history) // 3])
+        late = max(entry[1] for entry in history[2 * len(history) // 3:])
+        smallest = min(entry[2] for entry in settled)
+        largest = max(entry[1] for entry in settled)
+        report.check(f"P bounded over {len(history)} captures at m = {shift}", late <= 1.5 * early and smallest > 0,
+                     f"settled |P| max 2^{np.log2(largest):.1f}, diagonal min 2^{np.log2(smallest):.1f}")
+
+    growth = system.FloatEstimator(per_sample_forgetting=True)
+    config = system.CoreConfig(chain_enable=0b0001, run=True, forget_shift=4, capture_length=512)
+    system.converge(growth, system.FloatAligner(), rounds=1, config=config)
+    peak = max(entry[1] for entry in growth.p_history)
+    report.note(f"for comparison, forgetting in every update (m = 4, length 512, floating point) takes |P| "
+                f"from 2^4 to 2^{np.log2(peak):.0f} in one visit")
+
+
+def check_vectors(report):
+    if not VECTOR_FILE.exists():
+        report.check("lane vectors present", False, f"{VECTOR_FILE.relative_to(ROOT)} missing")
+        return
+    current = VECTOR_FILE.read_text() == vector_text()
+    report.check("lane vectors match the generator", current, f"{VECTOR_FILE.relative_to(ROOT)}")
+
+    segments = []
+    words = read_vector_file()
+    if words[-1] != 1 << 79:
+        report.check("lane vectors end marker", False)
+        return
+    for word in words[:-1]:
+        if word >> 77 & 1 or not segments:
+            segments.append([])
+        segments[-1].append(word)
+    wrong = 0
+    for segment in segments:
+        pipeline = lane.LanePipeline()
+        pipeline.write_set(CoefficientSet.unpack(segment[0] >> 80), 1)
+        enable = segment[0] >> 76 & 1
+        feed = [(lane.unpack_sample(segment[0] >> 48 & 0xFFFFFF), 0, enable)]
+        feed += [(lane.unpack_sample(word >> 24 & 0xFFFFFF), word >> 78 & 1, enable) for word in segment]
+        feed += [((0, 0), 0, enable)] * (lane.PIPELINE_EDGES - 1)
+        outputs = [pipeline.edge(*inputs) for inputs in feed]
+        for index, word in enumerate(segment):
+            y, valid, _ = outputs[index + lane.PIPELINE_EDGES]
+            wrong += (y, valid) != (lane.unpack_sample(word & 0xFFFFFF), word >> 78 & 1)
+    count = sum(len(segment) for segment in segments)
+    report.check("lane vectors replayed through the pipeline", wrong == 0,
+                 f"{count} vectors in {len(segments)} segments, {wrong} differ")
+
+
+def run_checks():
+    report = Report()
+    start = time.time()
+    for step in (check_lane, check_pipeline, check_packing, check_capture, check_vectors, check_sequencer,
+                 check_phase_normalisation, check_convergence, check_p_range):
+        try:
+            step(report)
+        except Exception as error:  # a check that cannot run fails
+            report.check(step.__name__, False, f"{type(error).__name__}: {error}")
+    passed = len(report.lines) - len(report.failures) - sum(line.startswith(" ") for line in report.lines)
+    summary = f"{passed} passed, {len(report.failures)} failed"
+    print(summary)
+    REPORT_DIR.mkdir(parents=True, exist_ok=True)
+    (REPORT_DIR / "check.txt").write_text("\n".join(report.lines + [summary, f"{time.time() - start:.1f} s"]) + "\n")
+    return 1 if report.failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Andong-TXIQ reference model")
+    parser.add_argument("command", choices=("check", "vectors"))
+    parser.add_argument("--float", action="store_true", help="run the estimator checks on the floating-point stand-ins")
+    arguments = parser.parse_args()
+    global FLOATING_POINT
+    FLOATING_POINT = arguments.float
+    if arguments.command == "vectors":
+        write_vectors()
+        return 0
+    return run_checks()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
