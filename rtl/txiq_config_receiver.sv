@@ -1,0 +1,44 @@
+module txiq_config_receiver #(
+  parameter int unsigned WIDTH = 8
+) (
+  input  logic             clk_free,
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             req,
+  input  logic [WIDTH-1:0] held,
+  output logic             ack,
+
+  output logic [WIDTH-1:0] words,
+  output logic             busy
+);
+
+  logic             req_seen;
+  logic             ack_q;
+  logic [WIDTH-1:0] words_q;
+
+  // the request is seen on the free clock so that it can open an idle root gate
+  txiq_sync u_req_sync (
+    .clk     (clk_free),
+    .clear_n (rst_n),
+    .d       (req),
+    .q       (req_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q   <= 1'b0;
+      words_q <= '0;
+    end else begin
+      ack_q <= req_seen;
+      if (req_seen && !ack_q) begin
+        words_q <= held;
+      end
+    end
+  end
+
+  assign ack   = ack_q;
+  assign words = words_q;
+  assign busy  = req_seen | ack_q;
+
+endmodule

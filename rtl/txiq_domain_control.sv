@@ -1,0 +1,286 @@
+module txiq_domain_control #(
+  parameter bit          GATED         = 1'b1,
+  parameter bit          IDLE_GATING   = 1'b0,
+  parameter int unsigned TOGGLE_DIVIDE = 1,
+  parameter int unsigned MONITORS      = 0,
+  parameter bit          OUT_VALID     = 1'b0
+) (
+  input  logic       clk,
+  input  logic       clk_scan,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic       por_n,
+  input  logic       soft_reset,
+
+  input  logic       stop_req,
+  output logic       stop_ack,
+  input  logic       safe,
+  input  logic       busy,
+
+  input  logic       lost,
+  output logic       toggle,
+  input  logic [1:0] watch_toggle,
+  output logic [1:0] watch_lost,
+
+  input  logic       lane_valid,
+  output logic       out_valid,
+
+  output logic       clk_free,
+  output logic       clk_gated,
+  output logic       rst_n,
+  output logic       gate_resumed,
+  output logic       alive
+);
+
+  logic island_rst_n;
+
+  // root clock
+  txiq_clock_mux u_root_mux (
+    .functional_clk (clk),
+    .scan_clk       (clk_scan),
+    .test_mode      (test_mode),
+    .clk            (clk_free)
+  );
+
+  // activity toggle
+  if (TOGGLE_DIVIDE > 1) begin : g_toggle_divided
+    localparam int unsigned DIVIDER_WIDTH = $clog2(TOGGLE_DIVIDE);
+
+    logic [DIVIDER_WIDTH-1:0] divider_q;
+    logic                     toggle_q;
+
+    always_ff @(posedge clk_free or negedge island_rst_n) begin
+      if (!island_rst_n) begin
+        divider_q <= '0;
+        toggle_q  <= 1'b0;
+      end else begin
+        divider_q <= divider_q + 1'b1;
+        if (divider_q == DIVIDER_WIDTH'(TOGGLE_DIVIDE - 1)) begin
+          toggle_q <= ~toggle_q;
+        end
+      end
+    end
+
+    assign toggle = toggle_q;
+  end else if (TOGGLE_DIVIDE == 1) begin : g_toggle_every_edge
+    logic toggle_q;
+
+    always_ff @(posedge clk_free or negedge island_rst_n) begin
+      if (!island_rst_n) begin
+        toggle_q <= 1'b0;
+      end else begin
+        toggle_q <= ~toggle_q;
+      end
+    end
+
+    assign toggle = toggle_q;
+  end else begin : g_no_toggle
+    assign toggle = 1'b0;
+  end
+
+  // clock monitors of other domains
+  for (genvar i = 0; i < 2; i++) begin : g_monitor
+    if (i < MONITORS) begin : g_used
+      logic       seen;
+      logic       previous_q;
+      logic [2:0] quiet_q;
+      logic       lost_q;
+
+      txiq_sync u_toggle_sync (
+        .clk     (clk_free),
+        .clear_n (island_rst_n),
+        .d       (watch_toggle[i]),
+        .q       (seen)
+      );
+
+      // lost after eight own cycles without a change
+      always_ff @(posedge clk_free or negedge island_rst_n) begin
+        if (!island_rst_n) begin
+          previous_q <= 1'b0;
+          quiet_q    <= '0;
+          lost_q     <= 1'b0;
+        end else begin
+          previous_q <= seen;
+          if (seen != previous_q) begin
+            quiet_q <= '0;
+            lost_q  <= 1'b0;
+          end else if (quiet_q != 3'd7) begin
+            quiet_q <= quiet_q + 1'b1;
+          end else begin
+            lost_q <= 1'b1;
+          end
+        end
+      end
+
+      assign watch_lost[i] = lost_q;
+    end else begin : g_unused
+      logic unused_watch_toggle;
+
+      assign unused_watch_toggle = watch_toggle[i];
+      assign watch_lost[i]       = 1'b0;
+    end
+  end
+
+  if (GATED) begin : g_gated
+    logic       domain_reset_n;
+    logic       lost_clear_n;
+    logic       clean;
+    logic [4:0] settle_q;
+    logic       ready;
+    logic       stop_seen;
+    logic       stopped_q;
+    logic       stopped_next;
+    logic       open_next;
+    logic       closed_q;
+    logic       resumed_q;
+    logic       alive_q;
+    logic       gate_enable;
+
+    // resets
+    // the island keeps its own power-on reset so that monitors and toggles run through a soft reset
+    assign domain_reset_n = por_n & ~soft_reset;
+
+    txiq_reset_sync u_reset_sync (
+      .clk        (clk_free),
+      .reset_n_in (domain_reset_n),
+      .test_mode  (test_mode),
+      .reset_n    (rst_n)
+    );
+
+    txiq_reset_sync u_island_reset_sync (
+      .clk        (clk_free),
+      .reset_n_in (por_n),
+      .test_mode  (test_mode),
+      .reset_n    (island_rst_n)
+    );
+
+    // lost clock release
+    // lost clears the synchronizer at once, and its release needs two own edges
+    assign lost_clear_n = ~lost | test_mode;
+
+    txiq_sync u_lost_sync (
+      .clk     (clk_free),
+      .clear_n (lost_clear_n),
+      .d       (1'b1),
+      .q       (clean)
+    );
+
+    always_ff @(posedge clk_free or negedge island_rst_n) begin
+      if (!island_rst_n) begin
+        settle_q <= '0;
+      end else if (!clean) begin
+        settle_q <= 5'd16;
+      end else if (settle_q != '0) begin
+        settle_q <= settle_q - 1'b1;
+      end
+    end
+
+    assign ready = clean & (settle_q == '0);
+
+    // stop controller
+    txiq_sync u_stop_sync (
+      .clk     (clk_free),
+      .clear_n (rst_n),
+      .d       (stop_req),
+      .q       (stop_seen)
+    );
+
+    always_comb begin
+      if (stopped_q) begin
+        stopped_next = stop_seen | ~ready;
+      end else begin
+        stopped_next = stop_seen & safe;
+      end
+    end
+
+    always_ff @(posedge clk_free or negedge rst_n) begin
+      if (!rst_n) begin
+        stopped_q <= 1'b0;
+      end else begin
+        stopped_q <= stopped_next;
+      end
+    end
+
+    assign stop_ack = stopped_q;
+
+    // root gate
+    if (IDLE_GATING) begin : g_idle
+      assign open_next = ready & ~stopped_next & busy;
+    end else begin : g_busy_unused
+      logic unused_busy;
+
+      assign unused_busy = busy;
+      assign open_next   = ready & ~stopped_next;
+    end
+
+    always_ff @(posedge clk_free or negedge island_rst_n) begin
+      if (!island_rst_n) begin
+        closed_q  <= 1'b0;
+        resumed_q <= 1'b0;
+      end else begin
+        closed_q  <= ~open_next;
+        resumed_q <= closed_q & open_next;
+      end
+    end
+
+    always_ff @(posedge clk_free or negedge rst_n) begin
+      if (!rst_n) begin
+        alive_q <= 1'b0;
+      end else begin
+        alive_q <= ~stopped_next & ready;
+      end
+    end
+
+    // the lost level is the one input of the gate enable that is not an island flop
+    assign gate_enable = ~closed_q & ~lost;
+
+    txiq_clock_gate u_root_gate (
+      .clk       (clk_free),
+      .enable    (gate_enable),
+      .scan_en   (scan_en),
+      .gated_clk (clk_gated)
+    );
+
+    assign gate_resumed = resumed_q;
+    assign alive        = alive_q;
+
+    // qualified output valid
+    // the enable records whether this edge reached the gated tree, so a held lane valid is never repeated
+    if (OUT_VALID) begin : g_out_valid
+      logic out_valid_enable_q;
+
+      always_ff @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n) begin
+          out_valid_enable_q <= 1'b0;
+        end else begin
+          out_valid_enable_q <= ~closed_q & clean;
+        end
+      end
+
+      assign out_valid = lane_valid & out_valid_enable_q;
+    end else begin : g_no_out_valid
+      logic unused_lane_valid;
+
+      assign unused_lane_valid = lane_valid;
+      assign out_valid         = 1'b0;
+    end
+  end else begin : g_free
+    logic unused_inputs;
+
+    txiq_reset_sync u_reset_sync (
+      .clk        (clk_free),
+      .reset_n_in (por_n),
+      .test_mode  (test_mode),
+      .reset_n    (rst_n)
+    );
+
+    assign island_rst_n  = rst_n;
+    assign unused_inputs = soft_reset ^ stop_req ^ safe ^ busy ^ lost ^ lane_valid ^ scan_en;
+    assign clk_gated     = clk_free;
+    assign stop_ack      = 1'b0;
+    assign gate_resumed  = 1'b0;
+    assign alive         = 1'b1;
+    assign out_valid     = 1'b0;
+  end
+
+endmodule
