@@ -532,7 +532,7 @@ Estimator ports
      - From the aligner.
    * - ``coef_valid``, ``coef_chain[1:0]``, ``coef_data[87:0]``
      - out
-     - Coefficient set to the sender.
+     - Coefficient set to the sender (``coef_data[55:0]`` at IMAGE_TAPS = 1).
    * - ``coef_ready``
      - in
      - The sender's shadow is free.
@@ -547,5 +547,119 @@ Estimator ports
      - out, in
      - Port 0 of ``u_weight_ram``, as for the state macro.
 
-The estimator is written for IMAGE_TAPS = 2. The model and its schedule also cover IMAGE_TAPS = 1, where an
-update takes 49 cycles.
+One image tap
+~~~~~~~~~~~~~
+
+The estimator also works at IMAGE_TAPS = 1. Its issue table and port windows are built at elaboration by the
+same rules as ``build_schedule`` in ``model/estimator.py``, so the RTL and the model agree at both values. At
+IMAGE_TAPS = 1 the regressor drops y[n-1]:
+
+.. code-block:: text
+
+   u = ( conj(y[n]), 1/2, s*conj(y[n]) )
+
+N is then 3, the leakage weight is w[1] and the observation image weight is w[2]. The steps of the arithmetic
+table run over i and j from 0 to 2, and the new S is found from the three diagonal words written. The coefficient
+set is 56 bits wide (tap 0 in bits 31:0, leakage in bits 55:32, formed from w[1]), and so is ``coef_data``. The
+rule for usable samples is unchanged, so reference word n-1 must still be usable although it takes no part in the
+update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Macro
+     - Address
+     - Word at IMAGE_TAPS = 1
+   * - ``u_state_ram``
+     - 32c + 0 .. 2
+     - M[0][0], M[1][1], M[2][2] of chain c
+   * -
+     - 32c + 3 .. 8
+     - real, imaginary parts of M[0][1], M[0][2], M[1][2]
+   * -
+     - 32c + 9
+     - scale word
+   * - ``u_weight_ram``
+     - 16c + 0 .. 5
+     - real, imaginary parts of w[0], w[1], w[2] of chain c
+   * -
+     - 16c + 8, 9
+     - the last coefficient set of chain c, bits 31:0 and 55:32 (bits 31:24 zero)
+
+An update takes 49 cycles, and cycle 48 is the safe cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 25 41
+
+   * - Cycle
+     - State port 0
+     - Weight port 0
+     - Multiply-accumulate issue
+   * - 0 .. 2
+     - read 0 .. 2
+     -
+     -
+   * - 3 .. 5
+     - read 3 .. 5
+     -
+     - p from M[0][0], M[1][1], M[2][2]
+   * - 6
+     - read 6
+     -
+     -
+   * - 7 .. 9
+     - read 7 .. 9 (9 is the scale word)
+     -
+     - p from M[0][1] (2), M[0][2], first
+   * - 10 .. 12
+     -
+     -
+     - p from M[0][2], second; M[1][2] (2)
+   * - 13 .. 16
+     -
+     - read 0, 1 at 15, 16
+     - q from p[0] at 13, from p[1], p[2] at 15, 16
+   * - 17
+     -
+     - read 2
+     - e from o and g
+   * - 18 .. 26
+     -
+     - read 3 .. 5 at 18 .. 20
+     - e from w[0] .. w[2] at 19, 21, 23
+   * - 27 .. 30
+     -
+     -
+     - k[0] .. k[2] at 27 .. 29
+   * - 31 .. 33
+     -
+     -
+     - M[0][0], M[1][1], M[2][2]
+   * - 34 .. 37
+     - write 0 .. 3
+     - read 0 .. 3
+     - M[0][1] at 34, w[0] at 35, M[0][2] at 36, w[1] at 37
+   * - 38 .. 41
+     - write 4 .. 7
+     - write 0 .. 3
+     - M[1][2] at 38
+   * - 42, 43
+     - write 8, 9 (9 is the scale word)
+     - read 4, 5
+     - w[2] at 43
+   * - 44 .. 47
+     -
+     - write 4, 5 at 46, 47
+     -
+   * - 48
+     -
+     -
+     - none (safe cycle)
+
+The scale word is read into the unit at cycle 11 and forgetting is applied to it at cycle 12. q is complete in
+cycle 19, and r and x_a follow in cycle 26. The nine M words read at cycles 0 .. 8 pass through a shift register
+of nine words and leave it as sources of the M steps in cycles 33 .. 41. The sample registers are free after the
+last e issue at cycle 23, and the fetch may launch its first read at cycle 21, so the next update starts at cycle
+49 when the fetch finds a usable n among the next 25 addresses.

@@ -327,7 +327,7 @@ that leaves reset waits until it sees the acknowledge low before it starts a tra
      - Status fetch: STATUS_SELECT out, the status word back.
    * - clk_core
      - clk_tx
-     - Coefficient set: chain index and 88 bits.
+     - Coefficient set: chain index and 32 x IMAGE_TAPS + 24 bits (56 at one tap).
    * - clk_core
      - clk_tx, clk_orx
      - Capture request with pair, chain, length and tag; capture done and capture interrupted back.

@@ -27,8 +27,10 @@ The reference is the lane output y, which is the sample sent to the converter. T
 seen in the loopback are therefore those of the analog path alone, and the new coefficients are the negated
 estimates, independent of the coefficients in force.
 
-The sizing parameter ``IMAGE_TAPS`` is 1 or 2 and is 2 in this implementation. Each tap costs about 10,000
-cells across the four lanes.
+The sizing parameter ``IMAGE_TAPS`` is 1 or 2. The trial synthesis gave 60,900 cells at two taps, with about
+7,700 cells per lane, so each tap costs about 15,500 cells across the four lanes. One tap comes nearest the
+planned 37,000 cells, and ``IMAGE_TAPS`` is therefore 1 in this implementation (the synthesis record in runs/).
+The RTL and the model support both values.
 
 Lane arithmetic
 ^^^^^^^^^^^^^^^
@@ -60,7 +62,7 @@ sample uses exactly one set.
 Coefficient set
 ^^^^^^^^^^^^^^^
 
-A set is 32 x IMAGE_TAPS + 24 bits, 88 at two taps, and travels with its 2-bit chain index.
+A set is 32 x IMAGE_TAPS + 24 bits, 56 at one tap and 88 at two, and travels with its 2-bit chain index.
 
 .. list-table::
    :header-rows: 1

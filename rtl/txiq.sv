@@ -1,5 +1,5 @@
 module txiq #(
-  parameter int IMAGE_TAPS = 2,
+  parameter int IMAGE_TAPS = 1,
   localparam int SET_WIDTH = 32 * IMAGE_TAPS + 24
 ) (
   input  logic        clk_core,

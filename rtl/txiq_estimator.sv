@@ -54,7 +54,6 @@ module txiq_estimator #(
   input  logic [31:0]          weight_dout
 );
 
-  localparam logic [5:0]  LAST_STEP = 6'd58;
   localparam logic [31:0] INITIAL_DIAGONAL = 32'h2000_0000;
   localparam logic [31:0] INITIAL_SCALE = {6'b111010, 4'd0, 22'h20_0000};
   localparam logic signed [5:0] EXPONENT_MIN = -6'sd16;
@@ -123,6 +122,7 @@ module txiq_estimator #(
     logic      conj_a;
     logic      conj_b;
     logic      negate;
+    logic      pair_sign;
     logic      real_only;
     shift_t    shift;
     source_t   source;
@@ -138,6 +138,302 @@ module txiq_estimator #(
     dest_t      dest;
     logic [1:0] dest_index;
   } pipe_t;
+
+  // update schedule
+  typedef struct packed {
+    issue_t     issue;
+    logic       weight_access;
+    logic       weight_write;
+    logic [3:0] weight_offset;
+  } step_t;
+
+  typedef step_t [63:0] schedule_t;
+
+  localparam int unsigned SIZE = IMAGE_TAPS + 2;
+  localparam int unsigned ENTRIES = SIZE * (SIZE + 1) / 2;
+  localparam int unsigned STATE_WORDS = SIZE * SIZE;
+  localparam int unsigned SET_WORDS = IMAGE_TAPS + 1;
+  localparam int unsigned SET_OFFSET = 8;
+
+  if (IMAGE_TAPS < 1 || IMAGE_TAPS > 2) begin : g_taps_check
+    $error("txiq_estimator supports IMAGE_TAPS of 1 or 2");
+  end
+
+  function automatic int unsigned larger(input int unsigned first, input int unsigned second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // entries of M in read order: the diagonal, then the upper triangle column by column
+  function automatic logic [3:0] entry_position(input int unsigned entry);
+    int unsigned count;
+    logic [3:0]  position;
+    position = {2'(entry), 2'(entry)};
+    count = SIZE;
+    for (int unsigned column = 1; column < SIZE; column++) begin
+      for (int unsigned row = 0; row < column; row++) begin
+        if (count == entry) begin
+          position = {2'(row), 2'(column)};
+        end
+        count++;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic issue_t idle_issue();
+    issue_t value;
+    value = '0;
+    value.a_select = A_KEEP;
+    value.b_select = B_Y;
+    value.shift = SHIFT_P;
+    value.source = SOURCE_DESTINATION;
+    value.dest = DEST_NONE;
+    return value;
+  endfunction
+
+  // regressor element as the B operand
+  function automatic issue_t regressor(input int unsigned element);
+    issue_t value;
+    value = idle_issue();
+    value.valid = 1'b1;
+    value.conj_b = 1'b1;
+    if (element > 0 && element < IMAGE_TAPS) begin
+      value.b_select = B_Y_PREVIOUS;
+    end
+    if (element == IMAGE_TAPS) begin
+      value.b_select = B_HALF;
+      value.conj_b = 1'b0;
+    end
+    if (element == IMAGE_TAPS + 1) begin
+      value.pair_sign = 1'b1;
+    end
+    return value;
+  endfunction
+
+  function automatic schedule_t build_schedule();
+    schedule_t   steps;
+    issue_t      value;
+    logic [3:0]  position;
+    int unsigned row;
+    int unsigned column;
+    int unsigned cycle;
+    int unsigned offset;
+    int unsigned write;
+    int unsigned e_last;
+    int unsigned k_first;
+    int unsigned last_use [SIZE];
+    logic        free;
+
+    for (int unsigned index = 0; index < 64; index++) begin
+      steps[index] = '0;
+      steps[index].issue = idle_issue();
+    end
+
+    // p = M u, each word three cycles after its read
+    cycle = 0;
+    offset = 0;
+    for (int unsigned entry = 0; entry < ENTRIES; entry++) begin
+      position = entry_position(entry);
+      row = int'(position[3:2]);
+      column = int'(position[1:0]);
+      if (row == column) begin
+        cycle = larger(cycle, offset + 3);
+        value = regressor(row);
+        value.a_select = A_WORD_REAL;
+        value.source = SOURCE_ZERO;
+        value.dest = DEST_P;
+        value.dest_index = 2'(row);
+        steps[cycle].issue = value;
+        last_use[row] = cycle;
+        offset += 1;
+        cycle += 1;
+      end else begin
+        cycle = larger(cycle, offset + 4);
+        value = regressor(column);
+        value.a_select = A_WORD_COMPLEX;
+        value.dest = DEST_P;
+        value.dest_index = 2'(row);
+        steps[cycle].issue = value;
+        value = regressor(row);
+        value.conj_a = 1'b1;
+        value.dest = DEST_P;
+        value.dest_index = 2'(column);
+        steps[cycle+1].issue = value;
+        last_use[row] = cycle;
+        last_use[column] = cycle + 1;
+        offset += 2;
+        cycle += 2;
+      end
+    end
+
+    // q = u^H p, each term four cycles after the last change of its p
+    for (int unsigned index = 0; index < SIZE; index++) begin
+      cycle = larger(cycle, last_use[index] + 4);
+      value = regressor(index);
+      value.a_select = A_P;
+      value.a_index = 2'(index);
+      value.conj_b = 1'b0;
+      value.real_only = 1'b1;
+      value.shift = SHIFT_Q;
+      value.source = (index == 0) ? SOURCE_ZERO : SOURCE_DESTINATION;
+      value.dest = DEST_Q;
+      steps[cycle].issue = value;
+      cycle += 1;
+    end
+
+    // q is in its register three cycles after its last issue, and r seven cycles later
+    k_first = cycle + 10;
+
+    // e = g o - y - w^H u, each weight read just ahead of its issue
+    value = idle_issue();
+    value.valid = 1'b1;
+    value.a_select = A_OBSERVATION;
+    value.b_select = B_GAIN;
+    value.shift = SHIFT_OBSERVATION;
+    value.source = SOURCE_SAMPLE;
+    value.dest = DEST_E;
+    steps[cycle].issue = value;
+    for (int unsigned index = 0; index < SIZE; index++) begin
+      cycle += 2;
+      value = regressor(index);
+      value.a_select = A_WORD_COMPLEX;
+      value.conj_a = 1'b1;
+      value.negate = 1'b1;
+      value.shift = SHIFT_E;
+      value.dest = DEST_E;
+      steps[cycle].issue = value;
+      steps[cycle-4].weight_access = 1'b1;
+      steps[cycle-4].weight_offset = 4'(2 * index);
+      steps[cycle-3].weight_access = 1'b1;
+      steps[cycle-3].weight_offset = 4'(2 * index + 1);
+    end
+    e_last = cycle;
+
+    // k = p r
+    for (int unsigned index = 0; index < SIZE; index++) begin
+      value = idle_issue();
+      value.valid = 1'b1;
+      value.a_select = A_P;
+      value.a_index = 2'(index);
+      value.b_select = B_RECIPROCAL;
+      value.shift = SHIFT_K;
+      value.source = SOURCE_ZERO;
+      value.dest = DEST_K;
+      value.dest_index = 2'(index);
+      steps[k_first+index].issue = value;
+    end
+
+    // M = M - k p^H, one word written per cycle in read order
+    cycle = k_first + 4;
+    write = 0;
+    for (int unsigned entry = 0; entry < ENTRIES; entry++) begin
+      position = entry_position(entry);
+      row = int'(position[3:2]);
+      column = int'(position[1:0]);
+      cycle = larger(cycle, k_first + row + 4);
+      if (entry > 0) begin
+        cycle = larger(cycle, write - 2);
+      end
+      value = idle_issue();
+      value.valid = 1'b1;
+      value.a_select = A_K;
+      value.a_index = 2'(row);
+      value.b_select = B_P;
+      value.b_index = 2'(column);
+      value.conj_b = 1'b1;
+      value.negate = 1'b1;
+      value.real_only = row == column;
+      value.shift = SHIFT_STATE;
+      value.source = SOURCE_STATE;
+      value.dest = DEST_STATE;
+      steps[cycle].issue = value;
+      write = cycle + ((row == column) ? 3 : 4);
+      cycle += (row == column) ? 1 : 2;
+    end
+
+    // w = w + k e*, each in the first slot free of issues and of weight port conflicts
+    cycle = larger(k_first + 4, e_last + 4);
+    for (int unsigned index = 0; index < SIZE; index++) begin
+      cycle = larger(cycle, k_first + index + 4);
+      free = 1'b0;
+      while (!free) begin
+        free = !steps[cycle].issue.valid && !steps[cycle-1].weight_access && !steps[cycle].weight_access &&
+               !steps[cycle+3].weight_access && !steps[cycle+4].weight_access;
+        if (!free) begin
+          cycle += 1;
+        end
+      end
+      value = idle_issue();
+      value.valid = 1'b1;
+      value.a_select = A_K;
+      value.a_index = 2'(index);
+      value.b_select = B_E;
+      value.conj_b = 1'b1;
+      value.shift = SHIFT_WEIGHT;
+      value.source = SOURCE_WEIGHT;
+      value.dest = DEST_WEIGHT;
+      steps[cycle].issue = value;
+      steps[cycle-1].weight_access = 1'b1;
+      steps[cycle-1].weight_offset = 4'(2 * index);
+      steps[cycle].weight_access = 1'b1;
+      steps[cycle].weight_offset = 4'(2 * index + 1);
+      steps[cycle+3].weight_access = 1'b1;
+      steps[cycle+3].weight_write = 1'b1;
+      steps[cycle+3].weight_offset = 4'(2 * index);
+      steps[cycle+4].weight_access = 1'b1;
+      steps[cycle+4].weight_write = 1'b1;
+      steps[cycle+4].weight_offset = 4'(2 * index + 1);
+    end
+    return steps;
+  endfunction
+
+  localparam schedule_t SCHEDULE = build_schedule();
+
+  function automatic int unsigned first_issue(input dest_t dest);
+    int unsigned found;
+    found = 0;
+    for (int unsigned index = 0; index < 64; index++) begin
+      if (found == 0 && SCHEDULE[index].issue.valid && SCHEDULE[index].issue.dest == dest) begin
+        found = index;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int unsigned last_issue(input dest_t dest);
+    int unsigned found;
+    found = 0;
+    for (int unsigned index = 0; index < 64; index++) begin
+      if (SCHEDULE[index].issue.valid && SCHEDULE[index].issue.dest == dest) begin
+        found = index;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int unsigned last_weight_access();
+    int unsigned found;
+    found = 0;
+    for (int unsigned index = 0; index < 64; index++) begin
+      if (SCHEDULE[index].weight_access) begin
+        found = index;
+      end
+    end
+    return found;
+  endfunction
+
+  // the M writes follow the first M issue one per cycle, and the scale word comes last
+  localparam int unsigned UPDATE_FIRST = first_issue(DEST_STATE);
+  localparam logic [5:0]  STATE_WRITE_FIRST = 6'(UPDATE_FIRST + 3);
+  localparam logic [5:0]  SCALE_WRITE = 6'(UPDATE_FIRST + 3 + STATE_WORDS);
+  localparam logic [5:0]  SCALE_ARRIVAL = 6'(STATE_WORDS + 2);
+  localparam logic [5:0]  OPERAND_SWITCH = 6'(first_issue(DEST_Q));
+  localparam logic [5:0]  LAUNCH_STEP = 6'(last_issue(DEST_E) - 3);
+  localparam logic [5:0]  LAST_STEP = 6'(larger(UPDATE_FIRST + 3 + STATE_WORDS, last_weight_access()) + 1);
+
+  localparam logic [3:0]  SEND_READS = 4'(2 * IMAGE_TAPS + 2);
+  localparam logic [3:0]  SEND_WRITE_FIRST = 4'(2 * IMAGE_TAPS + 4);
+  localparam logic [3:0]  SEND_LAST = 4'(2 * IMAGE_TAPS + 3 + SET_WORDS);
 
   state_t      state_q;
   logic [1:0]  chain_q;
@@ -205,7 +501,7 @@ module txiq_estimator #(
   assign exhausted       = ~fetch_more & ~read_q & ~flight_valid_q & ~arrive_valid_q;
   assign limit_reached   = (limit_q != 10'd0) & (count_q == limit_q);
   assign launch          = (state_q == RUN) & ~sample_ready_q & ~hit & ~limit_reached & fetch_more &
-                           (~active_q | (step_q >= 6'd29));
+                           (~active_q | (step_q >= LAUNCH_STEP));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,7 +657,7 @@ module txiq_estimator #(
           end
         end
         SEND: begin
-          if (send_active_q && send_step_q == 4'd10) begin
+          if (send_active_q && send_step_q == SEND_LAST) begin
             state_q <= FINISH;
             done_q  <= 1'b1;
           end
@@ -394,9 +690,9 @@ module txiq_estimator #(
   always_comb begin
     if (!init_q) begin
       state_word = state_dout;
-    end else if (read_offset < 5'd4) begin
+    end else if (read_offset < 5'(SIZE)) begin
       state_word = INITIAL_DIAGONAL;
-    end else if (read_offset == 5'd16) begin
+    end else if (read_offset == 5'(STATE_WORDS)) begin
       state_word = INITIAL_SCALE;
     end else begin
       state_word = '0;
@@ -405,7 +701,7 @@ module txiq_estimator #(
 
   // a chain never initialised sends a zero set
   assign weight_word  = (send_active_q ? ~initialised_q[chain_q] : init_q) ? '0 : weight_dout;
-  assign operand_word = (step_q >= 6'd20) ? weight_word : state_word;
+  assign operand_word = (step_q >= OPERAND_SWITCH) ? weight_word : state_word;
   assign rounded_word = 19'((33'(signed'(operand_word)) + 33'sd8192) >>> 14);
 
   always_comb begin
@@ -424,293 +720,10 @@ module txiq_estimator #(
   // issue table
   issue_t issue;
 
+  // s of the pair enters with the last regressor element
   always_comb begin
-    issue = '0;
-    issue.valid = running_next;
-    issue.a_select = A_KEEP;
-    issue.b_select = B_Y;
-    issue.shift = SHIFT_P;
-    issue.source = SOURCE_DESTINATION;
-    issue.dest = DEST_NONE;
-    case (step_next)
-      // p = M u, diagonal
-      6'd3: begin
-        issue.a_select = A_WORD_REAL;
-        issue.conj_b = 1'b1;
-        issue.source = SOURCE_ZERO;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd0;
-      end
-      6'd4: begin
-        issue.a_select = A_WORD_REAL;
-        issue.b_select = B_Y_PREVIOUS;
-        issue.conj_b = 1'b1;
-        issue.source = SOURCE_ZERO;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd1;
-      end
-      6'd5: begin
-        issue.a_select = A_WORD_REAL;
-        issue.b_select = B_HALF;
-        issue.source = SOURCE_ZERO;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd2;
-      end
-      6'd6: begin
-        issue.a_select = A_WORD_REAL;
-        issue.conj_b = 1'b1;
-        issue.negate = pair_q;
-        issue.source = SOURCE_ZERO;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd3;
-      end
-
-      // p = M u, upper entries and their conjugates
-      6'd8: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.b_select = B_Y_PREVIOUS;
-        issue.conj_b = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd0;
-      end
-      6'd9: begin
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd1;
-      end
-      6'd10: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.b_select = B_HALF;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd0;
-      end
-      6'd11: begin
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd2;
-      end
-      6'd12: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.b_select = B_HALF;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd1;
-      end
-      6'd13: begin
-        issue.b_select = B_Y_PREVIOUS;
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd2;
-      end
-      6'd14: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.conj_b = 1'b1;
-        issue.negate = pair_q;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd0;
-      end
-      6'd15: begin
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd3;
-      end
-      6'd16: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.conj_b = 1'b1;
-        issue.negate = pair_q;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd1;
-      end
-      6'd17: begin
-        issue.b_select = B_Y_PREVIOUS;
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd3;
-      end
-      6'd18: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.conj_b = 1'b1;
-        issue.negate = pair_q;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd2;
-      end
-      6'd19: begin
-        issue.b_select = B_HALF;
-        issue.conj_a = 1'b1;
-        issue.dest = DEST_P;
-        issue.dest_index = 2'd3;
-      end
-
-      // q = u^H p
-      6'd20: begin
-        issue.a_select = A_P;
-        issue.a_index = 2'd0;
-        issue.real_only = 1'b1;
-        issue.shift = SHIFT_Q;
-        issue.source = SOURCE_ZERO;
-        issue.dest = DEST_Q;
-      end
-      6'd21: begin
-        issue.a_select = A_P;
-        issue.a_index = 2'd1;
-        issue.b_select = B_Y_PREVIOUS;
-        issue.real_only = 1'b1;
-        issue.shift = SHIFT_Q;
-        issue.dest = DEST_Q;
-      end
-      6'd22: begin
-        issue.a_select = A_P;
-        issue.a_index = 2'd2;
-        issue.b_select = B_HALF;
-        issue.real_only = 1'b1;
-        issue.shift = SHIFT_Q;
-        issue.dest = DEST_Q;
-      end
-      6'd23: begin
-        issue.a_select = A_P;
-        issue.a_index = 2'd3;
-        issue.negate = pair_q;
-        issue.real_only = 1'b1;
-        issue.shift = SHIFT_Q;
-        issue.dest = DEST_Q;
-      end
-
-      // e = g o - y - w^H u
-      6'd24: begin
-        issue.a_select = A_OBSERVATION;
-        issue.b_select = B_GAIN;
-        issue.shift = SHIFT_OBSERVATION;
-        issue.source = SOURCE_SAMPLE;
-        issue.dest = DEST_E;
-      end
-      6'd26: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.negate = 1'b1;
-        issue.shift = SHIFT_E;
-        issue.dest = DEST_E;
-      end
-      6'd28: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.b_select = B_Y_PREVIOUS;
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.negate = 1'b1;
-        issue.shift = SHIFT_E;
-        issue.dest = DEST_E;
-      end
-      6'd30: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.b_select = B_HALF;
-        issue.conj_a = 1'b1;
-        issue.negate = 1'b1;
-        issue.shift = SHIFT_E;
-        issue.dest = DEST_E;
-      end
-      6'd32: begin
-        issue.a_select = A_WORD_COMPLEX;
-        issue.conj_a = 1'b1;
-        issue.conj_b = 1'b1;
-        issue.negate = ~pair_q;
-        issue.shift = SHIFT_E;
-        issue.dest = DEST_E;
-      end
-
-      // k = p r
-      6'd34, 6'd35, 6'd36, 6'd37: begin
-        issue.a_select = A_P;
-        issue.a_index = 2'(step_next - 6'd34);
-        issue.b_select = B_RECIPROCAL;
-        issue.shift = SHIFT_K;
-        issue.source = SOURCE_ZERO;
-        issue.dest = DEST_K;
-        issue.dest_index = 2'(step_next - 6'd34);
-      end
-
-      // M = M - k p^H, diagonal
-      6'd38, 6'd39, 6'd40, 6'd41: begin
-        issue.a_select = A_K;
-        issue.a_index = 2'(step_next - 6'd38);
-        issue.b_select = B_P;
-        issue.b_index = 2'(step_next - 6'd38);
-        issue.conj_b = 1'b1;
-        issue.negate = 1'b1;
-        issue.real_only = 1'b1;
-        issue.shift = SHIFT_STATE;
-        issue.source = SOURCE_STATE;
-        issue.dest = DEST_STATE;
-      end
-
-      // M = M - k p^H, upper entries
-      6'd42, 6'd44, 6'd46, 6'd48, 6'd50, 6'd52: begin
-        issue.a_select = A_K;
-        issue.b_select = B_P;
-        issue.conj_b = 1'b1;
-        issue.negate = 1'b1;
-        issue.shift = SHIFT_STATE;
-        issue.source = SOURCE_STATE;
-        issue.dest = DEST_STATE;
-        case (step_next)
-          6'd42: begin
-            issue.a_index = 2'd0;
-            issue.b_index = 2'd1;
-          end
-          6'd44: begin
-            issue.a_index = 2'd0;
-            issue.b_index = 2'd2;
-          end
-          6'd46: begin
-            issue.a_index = 2'd1;
-            issue.b_index = 2'd2;
-          end
-          6'd48: begin
-            issue.a_index = 2'd0;
-            issue.b_index = 2'd3;
-          end
-          6'd50: begin
-            issue.a_index = 2'd1;
-            issue.b_index = 2'd3;
-          end
-          default: begin
-            issue.a_index = 2'd2;
-            issue.b_index = 2'd3;
-          end
-        endcase
-      end
-
-      // w = w + k e*
-      6'd43, 6'd45, 6'd51, 6'd53: begin
-        issue.a_select = A_K;
-        issue.b_select = B_E;
-        issue.conj_b = 1'b1;
-        issue.shift = SHIFT_WEIGHT;
-        issue.source = SOURCE_WEIGHT;
-        issue.dest = DEST_WEIGHT;
-        case (step_next)
-          6'd43: begin
-            issue.a_index = 2'd0;
-          end
-          6'd45: begin
-            issue.a_index = 2'd1;
-          end
-          6'd51: begin
-            issue.a_index = 2'd2;
-          end
-          default: begin
-            issue.a_index = 2'd3;
-          end
-        endcase
-      end
-
-      default: begin
-        issue.valid = 1'b0;
-      end
-    endcase
+    issue = SCHEDULE[step_next].issue;
+    issue.negate = issue.negate ^ (issue.pair_sign & pair_q);
     if (!running_next) begin
       issue.valid = 1'b0;
       issue.dest = DEST_NONE;
@@ -718,10 +731,10 @@ module txiq_estimator #(
   end
 
   // operands
-  logic signed [17:0] p_re_q [4];
-  logic signed [17:0] p_im_q [4];
-  logic signed [17:0] k_re_q [4];
-  logic signed [17:0] k_im_q [4];
+  logic signed [17:0] p_re_q [SIZE];
+  logic signed [17:0] p_im_q [SIZE];
+  logic signed [17:0] k_re_q [SIZE];
+  logic signed [17:0] k_im_q [SIZE];
   logic signed [17:0] e_re_q;
   logic signed [17:0] e_im_q;
   logic signed [35:0] q_q;
@@ -847,12 +860,13 @@ module txiq_estimator #(
     end
   end
 
-  // P words in read order, 16 deep, clocked only while they enter or leave
+  // M words in read order, clocked only while they enter or leave
   logic        fifo_shift;
   logic        fifo_clk;
-  logic [31:0] fifo_q [16];
+  logic [31:0] fifo_q [STATE_WORDS];
 
-  assign fifo_shift = active_q & (((step_q >= 6'd2) & (step_q <= 6'd17)) | ((step_q >= 6'd40) & (step_q <= 6'd55)));
+  assign fifo_shift = active_q & (((step_q >= 6'd2) & (step_q <= 6'(STATE_WORDS + 1))) |
+                                  ((step_q >= 6'(UPDATE_FIRST + 2)) & (step_q <= 6'(UPDATE_FIRST + STATE_WORDS + 1))));
 
   txiq_clock_gate u_fifo_gate (
     .clk       (clk),
@@ -863,7 +877,7 @@ module txiq_estimator #(
 
   always_ff @(posedge fifo_clk) begin
     fifo_q[0] <= state_word;
-    for (int index = 1; index < 16; index++) begin
+    for (int index = 1; index < STATE_WORDS; index++) begin
       fifo_q[index] <= fifo_q[index-1];
     end
   end
@@ -887,8 +901,8 @@ module txiq_estimator #(
   logic [31:0]        next_head_re;
   logic [31:0]        next_head_im;
 
-  assign next_head_re    = fifo_shift ? fifo_q[14] : fifo_q[15];
-  assign next_head_im    = fifo_shift ? fifo_q[13] : fifo_q[14];
+  assign next_head_re    = fifo_shift ? fifo_q[STATE_WORDS-2] : fifo_q[STATE_WORDS-1];
+  assign next_head_im    = fifo_shift ? fifo_q[STATE_WORDS-3] : fifo_q[STATE_WORDS-2];
   assign state_source_re = 47'(signed'(next_head_re)) <<< pending_q;
   assign state_source_im = 47'(signed'(next_head_im)) <<< pending_q;
 
@@ -1049,11 +1063,11 @@ module txiq_estimator #(
       if (state_q == IDLE && est_start && est_clear) begin
         overflow_q <= 1'b0;
       end
-      if (active_q && step_q == 6'd19 && first_q && forget_q != 4'd0 && !forgotten[21] &&
+      if (active_q && step_q == 6'(SCALE_ARRIVAL + 1) && first_q && forget_q != 4'd0 && !forgotten[21] &&
           exponent_q <= EXPONENT_MIN) begin
         overflow_q <= 1'b1;
       end
-      if (active_q && step_q == 6'd56 && exponent_sum > 7'sd31) begin
+      if (active_q && step_q == 6'(SCALE_WRITE - 1) && exponent_sum > 7'sd31) begin
         overflow_q <= 1'b1;
       end
       if (issue.valid && issue.shift == SHIFT_STATE && state_amount[7]) begin
@@ -1068,12 +1082,12 @@ module txiq_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    if (active_q && step_q == 6'd18) begin
+    if (active_q && step_q == 6'(SCALE_ARRIVAL)) begin
       exponent_q <= state_word[31:26];
       pending_q  <= state_word[25:22];
       mantissa_q <= state_word[21:0];
     end
-    if (active_q && step_q == 6'd19 && first_q && forget_q != 4'd0) begin
+    if (active_q && step_q == 6'(SCALE_ARRIVAL + 1) && first_q && forget_q != 4'd0) begin
       if (forgotten[21]) begin
         mantissa_q <= forgotten;
       end else if (exponent_q <= EXPONENT_MIN) begin
@@ -1103,24 +1117,25 @@ module txiq_estimator #(
   );
 
   // coefficient set
-  logic [3:0]  send_step_next;
-  logic [2:0]  send_word;
-  logic [32:0] coefficient_input;
-  logic [32:0] coefficient_rounded;
-  logic [17:0] coefficient_wide;
-  logic [15:0] coefficient_tap;
-  logic [12:0] coefficient_leak;
-  logic [11:0] coefficient_leakage;
-  logic [31:0] send_word_value;
-  logic [87:0] coef_data_q;
-  logic [1:0]  coef_chain_q;
+  logic [3:0]              send_step_next;
+  logic [2:0]              send_word;
+  logic [32:0]             coefficient_input;
+  logic [32:0]             coefficient_rounded;
+  logic [17:0]             coefficient_wide;
+  logic [15:0]             coefficient_tap;
+  logic [12:0]             coefficient_leak;
+  logic [11:0]             coefficient_leakage;
+  logic [31:0]             send_word_value;
+  logic [SET_WIDTH-1:0]    coef_data_q;
+  logic [32*SET_WORDS-1:0] set_words;
+  logic [1:0]              coef_chain_q;
 
   assign send_step_next = send_begin ? 4'd0 : send_step_q + 4'd1;
   assign send_word      = 3'(send_step_q - 4'd2);
 
-  // word k of the weights: even words are negated, the leakage (words 4 and 5) keeps 12 bits
+  // word k of the weights: even words are negated, the leakage (the last two) keeps 12 bits
   assign coefficient_input   = (send_word[0] ? 33'(signed'(weight_word)) : -33'(signed'(weight_word)));
-  assign coefficient_rounded = coefficient_input + (send_word[2] ? 33'd524288 : 33'd16384);
+  assign coefficient_rounded = coefficient_input + ((send_word >= 3'(2 * IMAGE_TAPS)) ? 33'd524288 : 33'd16384);
   assign coefficient_wide    = 18'(coefficient_rounded >>> 15);
   assign coefficient_leak    = 13'(coefficient_rounded >>> 20);
 
@@ -1137,12 +1152,15 @@ module txiq_estimator #(
     end
   end
 
+  assign set_words = (32 * SET_WORDS)'(coef_data_q);
+
   always_comb begin
-    case (send_step_q)
-      4'd7: send_word_value = coef_data_q[31:0];
-      4'd8: send_word_value = coef_data_q[63:32];
-      default: send_word_value = {8'd0, coef_data_q[87:64]};
-    endcase
+    send_word_value = set_words[32*(SET_WORDS-1)+:32];
+    for (int index = 0; index < SET_WORDS - 1; index++) begin
+      if (send_step_q == SEND_WRITE_FIRST - 4'd1 + 4'(index)) begin
+        send_word_value = set_words[32*index+:32];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1161,28 +1179,31 @@ module txiq_estimator #(
         send_step_q   <= 4'd0;
       end else if (send_active_q) begin
         send_step_q <= send_step_q + 4'd1;
-        if (send_step_q == 4'd10) begin
+        if (send_step_q == SEND_LAST) begin
           send_active_q <= 1'b0;
           coef_valid_q  <= 1'b1;
           coef_chain_q  <= chain_q;
         end
       end
-      if (send_active_q && send_step_q >= 4'd2 && send_step_q <= 4'd7) begin
-        case (send_word)
-          3'd0: coef_data_q[15:0] <= coefficient_tap;
-          3'd1: coef_data_q[31:16] <= coefficient_tap;
-          3'd2: coef_data_q[47:32] <= coefficient_tap;
-          3'd3: coef_data_q[63:48] <= coefficient_tap;
-          3'd4: coef_data_q[75:64] <= coefficient_leakage;
-          default: coef_data_q[87:76] <= coefficient_leakage;
-        endcase
+      if (send_active_q && send_step_q >= 4'd2 && send_step_q <= 4'(SEND_READS + 1)) begin
+        for (int index = 0; index < 2 * IMAGE_TAPS; index++) begin
+          if (send_word == 3'(index)) begin
+            coef_data_q[16*index+:16] <= coefficient_tap;
+          end
+        end
+        if (send_word == 3'(2 * IMAGE_TAPS)) begin
+          coef_data_q[32*IMAGE_TAPS+:12] <= coefficient_leakage;
+        end
+        if (send_word == 3'(2 * IMAGE_TAPS + 1)) begin
+          coef_data_q[32*IMAGE_TAPS+12+:12] <= coefficient_leakage;
+        end
       end
     end
   end
 
   assign coef_valid = coef_valid_q;
   assign coef_chain = coef_chain_q;
-  assign coef_data  = SET_WIDTH'(coef_data_q);
+  assign coef_data  = coef_data_q;
 
   // macro ports
   logic        state_csb_q;
@@ -1203,19 +1224,19 @@ module txiq_estimator #(
   logic [3:0]  weight_offset;
   logic        send_running_next;
 
-  assign send_running_next = send_begin | (send_active_q & (send_step_q != 4'd10));
+  assign send_running_next = send_begin | (send_active_q & (send_step_q != SEND_LAST));
 
   always_comb begin
     state_access = 1'b0;
     state_write  = 1'b0;
     state_offset = 5'(step_next);
     if (running_next) begin
-      if (step_next <= 6'd16) begin
+      if (step_next <= 6'(STATE_WORDS)) begin
         state_access = 1'b1;
-      end else if (step_next >= 6'd41 && step_next <= 6'd57) begin
+      end else if (step_next >= STATE_WRITE_FIRST && step_next <= SCALE_WRITE) begin
         state_access = 1'b1;
         state_write  = 1'b1;
-        state_offset = 5'(step_next - 6'd41);
+        state_offset = 5'(step_next - STATE_WRITE_FIRST);
       end
     end
   end
@@ -1225,32 +1246,17 @@ module txiq_estimator #(
     weight_write  = 1'b0;
     weight_offset = '0;
     if (running_next) begin
-      if (step_next >= 6'd22 && step_next <= 6'd29) begin
-        weight_access = 1'b1;
-        weight_offset = 4'(step_next - 6'd22);
-      end else if (step_next >= 6'd42 && step_next <= 6'd45) begin
-        weight_access = 1'b1;
-        weight_offset = 4'(step_next - 6'd42);
-      end else if (step_next >= 6'd46 && step_next <= 6'd49) begin
-        weight_access = 1'b1;
-        weight_write  = 1'b1;
-        weight_offset = 4'(step_next - 6'd46);
-      end else if (step_next >= 6'd50 && step_next <= 6'd53) begin
-        weight_access = 1'b1;
-        weight_offset = 4'(step_next - 6'd46);
-      end else if (step_next >= 6'd54 && step_next <= 6'd57) begin
-        weight_access = 1'b1;
-        weight_write  = 1'b1;
-        weight_offset = 4'(step_next - 6'd50);
-      end
+      weight_access = SCHEDULE[step_next].weight_access;
+      weight_write  = SCHEDULE[step_next].weight_write;
+      weight_offset = SCHEDULE[step_next].weight_offset;
     end else if (send_running_next) begin
-      if (send_step_next <= 4'd5) begin
+      if (send_step_next < SEND_READS) begin
         weight_access = 1'b1;
         weight_offset = send_step_next;
-      end else if (send_step_next >= 4'd8) begin
+      end else if (send_step_next >= SEND_WRITE_FIRST) begin
         weight_access = 1'b1;
         weight_write  = 1'b1;
-        weight_offset = send_step_next;
+        weight_offset = 4'(SET_OFFSET) + send_step_next - SEND_WRITE_FIRST;
       end
     end
   end
@@ -1277,7 +1283,7 @@ module txiq_estimator #(
     if (final_q_pipe.valid && final_q_pipe.dest == DEST_STATE) begin
       state_din_q <= state_result;
       state_im_q  <= saturate32(total_im);
-    end else if (step_next == 6'd57) begin
+    end else if (step_next == SCALE_WRITE) begin
       state_din_q <= scale_word;
     end else begin
       state_din_q <= state_im_q;

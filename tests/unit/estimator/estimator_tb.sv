@@ -1,7 +1,10 @@
 `timescale 1ns/1ps
 
-module estimator_tb;
+module estimator_tb #(
+  parameter int IMAGE_TAPS = 2
+);
 
+  localparam int SET_WIDTH = 32 * IMAGE_TAPS + 24;
   localparam int MAX_PAIRS = 32;
   localparam int MAX_SETS = 16;
 
@@ -20,6 +23,7 @@ module estimator_tb;
   logic [31:0]  weight_final [256];
   int           pair_count;
   int           set_count;
+  int           update_cycles;
   string        vectors;
 
   // dut
@@ -50,7 +54,7 @@ module estimator_tb;
   logic [35:0] inverse_gain_b = '0;
   logic        coef_valid;
   logic [1:0]  coef_chain;
-  logic [87:0] coef_data;
+  logic [SET_WIDTH-1:0] coef_data;
   logic        coef_ready = 1'b0;
   logic        state_csb;
   logic        state_web;
@@ -65,7 +69,9 @@ module estimator_tb;
   logic [31:0] weight_din;
   logic [31:0] weight_dout;
 
-  txiq_estimator dut (
+  txiq_estimator #(
+    .IMAGE_TAPS (IMAGE_TAPS)
+  ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -155,6 +161,7 @@ module estimator_tb;
   int interval = 0;
   int interval_max = 0;
   int interval_count = 0;
+  int interval_min = 1000;
 
   task automatic fail(input string message);
     errors++;
@@ -170,6 +177,9 @@ module estimator_tb;
     end else if (est_update_start) begin
       if (interval_count > 0 && interval > interval_max) begin
         interval_max <= interval;
+      end
+      if (interval_count > 0 && interval < interval_min) begin
+        interval_min <= interval;
       end
       interval_count <= interval_count + 1;
       interval <= 1;
@@ -195,7 +205,7 @@ module estimator_tb;
 
   // coefficient handshake with random delays; the set must hold until taken
   int          sets_taken = 0;
-  logic [87:0] held_data;
+  logic [SET_WIDTH-1:0] held_data;
   logic [1:0]  held_chain;
 
   initial begin
@@ -218,9 +228,9 @@ module estimator_tb;
         #1;
         coef_ready = 1'b0;
         if (sets_taken < set_count) begin
-          if ({held_chain, held_data} != set_words[sets_taken][89:0]) begin
+          if ({held_chain, held_data} != set_words[sets_taken][SET_WIDTH+1:0]) begin
             fail($sformatf("set %0d: chain %0d data %h, expected %h", sets_taken, held_chain, held_data,
-                           set_words[sets_taken][89:0]));
+                           set_words[sets_taken][SET_WIDTH+1:0]));
           end
         end else begin
           fail("unexpected coefficient set");
@@ -248,7 +258,7 @@ module estimator_tb;
       $display("BENCH FAIL: no vectors in %s", vectors);
       $finish;
     end
-    void'($fscanf(file, "%d %d", pair_count, set_count));
+    void'($fscanf(file, "%d %d %d", pair_count, set_count, update_cycles));
     $fclose(file);
     $readmemh({vectors, "/config.hex"}, config_words);
     $readmemh({vectors, "/ref.hex"}, ref_words);
@@ -322,9 +332,13 @@ module estimator_tb;
       end
     end
 
+    $display("IMAGE_TAPS %0d", IMAGE_TAPS);
     $display("FIGURE update_cycles %0d", interval_max);
     if (interval_max > 64) begin
       fail("update interval above 64 cycles");
+    end
+    if (interval_min != update_cycles) begin
+      fail($sformatf("shortest update interval %0d cycles, the model schedule has %0d", interval_min, update_cycles));
     end
     if (errors == 0) begin
       $display("BENCH PASS");

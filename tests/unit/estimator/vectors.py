@@ -33,9 +33,11 @@ def hex_lines(values, digits):
 
 def main():
     out = Path(sys.argv[1])
+    taps = int(sys.argv[2]) if len(sys.argv) > 2 else estimator.IMAGE_TAPS
+    chain_shift = 32 * taps + 24
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(7)
-    model = estimator.Estimator(seed=11)
+    model = estimator.Estimator(taps, seed=11)
     state_init = list(model.state_ram)
     weight_init = list(model.weight_ram)
     scenario = convergence.Scenario(seed=21)
@@ -56,7 +58,7 @@ def main():
         obs_all += obs
         expect.append(count | int(model.overflow) << 16)
         if last:
-            sets.append(model.coefficients[0] << 88 | model.coefficients[1])
+            sets.append(model.coefficients[0] << chain_shift | model.coefficients[1])
     tag = 5
     ref = [convergence.pack_word(700, -300, 1, tag) for _ in range(512)]
     obs = [convergence.pack_word(350, -150, 1, tag) for _ in range(512)]
@@ -74,7 +76,7 @@ def main():
         obs_all += obs
         expect.append(count | int(model.overflow) << 16)
         if last:
-            sets.append(model.coefficients[0] << 88 | model.coefficients[1])
+            sets.append(model.coefficients[0] << chain_shift | model.coefficients[1])
     (out / "config.hex").write_text(hex_lines(config, 19))
     (out / "ref.hex").write_text(hex_lines(ref_all, 8))
     (out / "obs.hex").write_text(hex_lines(obs_all, 8))
@@ -84,8 +86,8 @@ def main():
     (out / "weight_init.hex").write_text(hex_lines(weight_init, 8))
     (out / "state_final.hex").write_text(hex_lines(model.state_ram, 8))
     (out / "weight_final.hex").write_text(hex_lines(model.weight_ram, 8))
-    (out / "counts.txt").write_text(f"{len(config)} {len(sets)}\n")
-    print(f"{len(config)} pairs, updates {[e & 0xFFFF for e in expect]}, overflow {[e >> 16 for e in expect]}, sets {len(sets)}")
+    (out / "counts.txt").write_text(f"{len(config)} {len(sets)} {estimator.update_cycles(taps)}\n")
+    print(f"IMAGE_TAPS {taps}: {len(config)} pairs, updates {[e & 0xFFFF for e in expect]}, overflow {[e >> 16 for e in expect]}, sets {len(sets)}")
 
 
 if __name__ == "__main__":
