@@ -1,6 +1,32 @@
 {
   "top": "txiq",
-  "files": [],
+  "files": [
+    "rtl/txiq.sv",
+    "rtl/txiq_aligner.sv",
+    "rtl/txiq_capture_reader.sv",
+    "rtl/txiq_capture_writer.sv",
+    "rtl/txiq_clock_gate.sv",
+    "rtl/txiq_clock_mux.sv",
+    "rtl/txiq_coef_receiver.sv",
+    "rtl/txiq_coef_sender.sv",
+    "rtl/txiq_complex_mac.sv",
+    "rtl/txiq_config_receiver.sv",
+    "rtl/txiq_domain_control.sv",
+    "rtl/txiq_estimator.sv",
+    "rtl/txiq_lane.sv",
+    "rtl/txiq_multiplier.sv",
+    "rtl/txiq_obs_writer.sv",
+    "rtl/txiq_reciprocal.sv",
+    "rtl/txiq_ref_writer.sv",
+    "rtl/txiq_reset_sync.sv",
+    "rtl/txiq_ring.sv",
+    "rtl/txiq_ring_transfer.sv",
+    "rtl/txiq_sequencer.sv",
+    "rtl/txiq_sram_256x32.sv",
+    "rtl/txiq_sram_512x32.sv",
+    "rtl/txiq_status_responder.sv",
+    "rtl/txiq_sync.sv"
+  ],
   "inc": [],
   "clocks": [
     {
@@ -25,8 +51,8 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
-      "target_ns": null
+      "period_ns": 40.0,
+      "target_ns": 40.0
     }
   ],
   "reset": {
@@ -36,11 +62,28 @@
   },
   "bench": {
     "top": "txiq_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "tb/txiq_tb_pkg.sv",
+      "tb/txiq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=stop_restart +seed=3",
+      "+test=resets +seed=4",
+      "+test=reset_offsets +seed=5",
+      "+test=lost_clock +seed=6",
+      "+test=config_stopped +seed=7",
+      "+test=capture_edges +seed=8",
+      "+test=convergence +seed=9",
+      "+test=saturation +seed=10",
+      "+test=silent_chain +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/txiq_model.py",

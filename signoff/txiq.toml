@@ -27,6 +27,20 @@ ports = ["scan_out*"]
 reason = "scan flip-flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
 stage = "layout"
 
+# scan ports: in func they only set the timing of the first and last register of each chain, in shift every port
+# is timed against clk_scan; the specification gives no budget for either, so these follow the scan tester's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["stop_req_core", "stop_req_tx", "stop_req_orx"]

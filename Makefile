@@ -1,0 +1,153 @@
+SHELL = bash
+.SHELLFLAGS = -eo pipefail -c
+
+FLOW_BUILD ?= build/flow
+TXIQ_CI ?= 0
+RTL_DIR ?= rtl
+WORK_HOME = $(abspath $(FLOW_BUILD))
+RESULTS = $(WORK_HOME)/results/sky130hd/txiq/base
+LOGS = $(WORK_HOME)/logs/sky130hd/txiq/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) RTL_DIR=$(abspath $(RTL_DIR)) TXIQ_CI=$(TXIQ_CI)
+OPENROAD = openroad -threads 8 -no_init -no_splash -exit
+OPENROAD_PYTHON = openroad -threads 8 -no_init -no_splash -exit -python
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS = $(foreach name,$(SRAMS),$(WORK_HOME)/views/$(name).lef $(WORK_HOME)/views/$(name)_TT_1p8V_25C.lib)
+CONSTRAINTS = $(wildcard constraints/*.sdc) flow/flow.sdc
+
+.PHONY: all synth floorplan global_place place cts route final flow-ci flow-checks check-floorplan check-floorplan-bad
+.PHONY: model bench signoff test
+
+all: final
+
+# run-time views of the SRAMs
+# The Liberty copy drops the 0.04 ns pin slew limit, which stops repair at the slow corner; the SDC limits those pins.
+$(WORK_HOME)/views/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The LEF copy gives every input a gate area, so that the flow protects the nets into the macros from antennas.
+$(WORK_HOME)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# content stamps
+# A stage reruns when the content of its inputs changes, not their dates: a fresh checkout beside an earlier
+# build keeps that build. Each stamp file is rewritten only when the hash of its inputs differs.
+STAMPS = $(WORK_HOME)/stamps
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; cat $(2); } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(CONSTRAINTS) flow/config.mk,))
+$(eval $(call stamp,floorplan,flow/size_core.py flow/floorplan.tcl flow/scan_swap.tcl flow/macro_check.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl,))
+$(eval $(call stamp,global_place,flow/scan_stitch.tcl,TXIQ_CI=$(TXIQ_CI)))
+$(eval $(call stamp,place,flow/tie_padding.tcl,))
+$(eval $(call stamp,cts,flow/post_cts.tcl,))
+$(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl,))
+
+.PHONY: FORCE
+FORCE:
+
+# stages
+$(RESULTS)/1_synth.odb: $(VIEWS) $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(OPENROAD_PYTHON) flow/size_core.py $(RESULTS)/1_synth.odb $(WORK_HOME)/floorplan.mk
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-final
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global_place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+# continuous integration: synthesis through global placement in a build of its own, then the checks on the placed database
+flow-ci:
+	$(MAKE) --no-print-directory FLOW_BUILD=build/flow_ci TXIQ_CI=1 global_place flow-checks check-floorplan check-floorplan-bad
+
+flow-checks:
+	for mode in func shift; do \
+		TXIQ_ODB=$(RESULTS)/3_3_place_gp.odb TXIQ_MODE=$$mode WORK_HOME=$(WORK_HOME) \
+			$(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$$mode.log; \
+		if grep -E '^(\[)?(Warning|WARNING|Error|ERROR)' $(LOGS)/ci_check_$$mode.log; then \
+			echo "ci check: $$mode mode has the warnings or errors above"; exit 1; \
+		fi; \
+	done
+
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+		--settings flow/config.mk --chains $(WORK_HOME)/scan_chains.txt
+
+# the check must reject a floorplan excerpt with a mirrored macro
+check-floorplan-bad:
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/mirrored_macro.def \
+		--settings flow/config.mk > $(WORK_HOME)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan.py accepted a mirrored macro"; exit 1; \
+	fi
+	grep -q 'FAIL macro u_obs_ram1: dout1 faces S' $(WORK_HOME)/check_floorplan_bad.log
+
+PYTHON ?= python3
+SIGNOFF = signoff run signoff/txiq.toml
+CI_PLACED = build/flow_ci/results/sky130hd/txiq/base/3_3_place_gp.odb
+
+.PHONY: unit mutants early ci placed-timing
+
+# reference model: its own checks and the pytest suite
+model:
+	$(PYTHON) model/txiq_model.py check
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# unit benches of the lanes, writers, coefficient handshake, wrappers, estimator, aligner and a top-level smoke run
+unit:
+	for bench in lane writer coef wrappers aligner top; do sh tests/unit/$$bench/run.sh > /dev/null; echo "unit $$bench passed"; done
+	IMAGE_TAPS=1 sh tests/unit/estimator/run.sh > /dev/null
+	IMAGE_TAPS=2 sh tests/unit/estimator/run.sh > /dev/null
+	echo "unit estimator passed at one and two taps"
+
+# sign-off's bench check at RTL, then its mutants
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# constraints and taps on the database that flow-ci placed
+early:
+	$(SIGNOFF) --early $(CI_PLACED)
+
+# setup slack at ss on a placed database (FLOW_BUILD selects the build)
+placed-timing:
+	TXIQ_ODB=$(RESULTS)/3_place.odb TXIQ_SDC=constraints/func.sdc $(OPENROAD) scripts/placed_timing.tcl \
+		| tee $(WORK_HOME)/placed_timing_ss.txt
+
+signoff: final
+	$(SIGNOFF)
+
+test: ci
+
+ci: model unit bench flow-ci early
