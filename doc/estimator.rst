@@ -253,8 +253,8 @@ Arithmetic
 
 Every multiplication is one issue of the complex multiply-accumulate unit. It forms the exact complex product of
 two 18-bit complex multiplicands A and B, with either one conjugated and the product negated as the operation
-requires. Its third stage scales the product by 2^-shift, saturates the scaled value to 40 bits, adds the
-source, adds the bit just below the kept part (round half up) and limits the sum to the destination's range.
+requires. The product is scaled by 2^-shift and saturated to 40 bits, the source and the bit just below the kept
+part (round half up) are added, and the sum is limited to the destination's range.
 Destinations of 18 bits saturate, q saturates to 36 bits, and M and weight words saturate to 32 bits. A diagonal
 word is limited to [0, 2^31 - 1].
 
@@ -387,15 +387,23 @@ Both macros are 256 x 32 and are used on port 0 alone. Words not listed are not 
 Update schedule
 ~~~~~~~~~~~~~~~
 
-The datapath is one complex multiply-accumulate unit of three pipeline stages (four 18 x 18 multipliers in
-carry-save form; carry-propagate add, scaling and saturation to 40 bits; addition of the source with the
-rounding bit) and a reciprocal unit of seven stages
-(normalisation of q, floating-point add, seed, and the Newton step on its own two multipliers, each in two
-stages). An address launched at cycle t is written or read at edge t+1, and its read word is usable in cycle
-t+2. An issue at cycle c has its result in its destination from cycle c+3, and a write of that result is
-launched at cycle c+3. The table gives every cycle of an update at IMAGE_TAPS = 2. Cycle 58 accesses nothing,
-so ``est_safe`` is high in it, and the next update can start at cycle 59. The update length is therefore 59
-cycles, and it is counted by ``model/estimator.py`` (``update_cycles``).
+The datapath is one complex multiply-accumulate unit of four pipeline stages and a reciprocal unit of seven
+stages. The stages of the multiply-accumulate unit are:
+
+#. four 18 x 18 multipliers in carry-save form;
+#. carry-propagate add, scaling and saturation to 40 bits;
+#. addition of the source with the rounding bit;
+#. limiting to the destination's range.
+
+The reciprocal unit normalises q, forms the floating-point sum, looks up the seed and runs the Newton step on its
+own two multipliers, each in two stages. An address launched at cycle t is written or read at edge t+1, and its
+read word is usable in cycle t+2. An issue at cycle c has its result in its destination from cycle c+4, and a write
+of that result is launched at cycle c+4. The last stage forwards its result to the operand registers, so an issue
+at c+4 can take it as a multiplicand. Only q may accumulate on consecutive issues, with its source then taken from
+the last stage. Accumulations into p or e must be at least two cycles apart. The table gives every cycle of an
+update at IMAGE_TAPS = 2. Cycle 62 accesses nothing, so ``est_safe`` is high in it, and the next update can start
+at cycle 63. The update length is therefore 63 cycles, and it is counted by ``model/estimator.py``
+(``update_cycles``).
 
 .. list-table::
    :header-rows: 1
@@ -437,31 +445,31 @@ cycles, and it is counted by ``model/estimator.py`` (``update_cycles``).
      -
      - read 3 .. 7 at 25 .. 29
      - e from w[0] .. w[3] at 26, 28, 30, 32
-   * - 34 .. 37
+   * - 34 .. 38
      -
      -
-     - k[0] .. k[3]
-   * - 38 .. 41
-     - write 0 at 41
+     - k[0] .. k[3] at 35 .. 38
+   * - 39 .. 42
+     -
      -
      - M[0][0], M[1][1], M[2][2], M[3][3]
-   * - 42 .. 45
-     - write 1 .. 4
-     - read 0 .. 3
-     - M[0][1] at 42, w[0] at 43, M[0][2] at 44, w[1] at 45
-   * - 46 .. 49
-     - write 5 .. 8
+   * - 43 .. 46
      - write 0 .. 3
-     - M[1][2] at 46, M[0][3] at 48
-   * - 50 .. 53
-     - write 9 .. 12
-     - read 4 .. 7
-     - M[1][3] at 50, w[2] at 51, M[2][3] at 52, w[3] at 53
-   * - 54 .. 57
-     - write 13 .. 16 (16 is the scale word)
-     - write 4 .. 7
+     - read 0 .. 3
+     - M[0][1] at 43, w[0] at 44, M[0][2] at 45, w[1] at 46
+   * - 47 .. 51
+     - write 4 .. 8
+     - write 0 .. 3 at 48 .. 51
+     - M[1][2] at 47, M[0][3] at 49, M[1][3] at 51
+   * - 52 .. 56
+     - write 9 .. 13
+     - read 4 .. 7 at 53 .. 56
+     - M[2][3] at 53, w[2] at 54, w[3] at 56
+   * - 57 .. 61
+     - write 14 .. 16 at 57 .. 59 (16 is the scale word)
+     - write 4 .. 7 at 58 .. 61
      -
-   * - 58
+   * - 62
      -
      -
      - none (safe cycle)
@@ -469,9 +477,9 @@ cycles, and it is counted by ``model/estimator.py`` (``update_cycles``).
 Port offsets are relative to the chain's base address. Other work runs beside the table:
 
 * the scale word is read into the unit at cycle 18 and forgetting is applied to it at cycle 19;
-* q is complete in cycle 26, and the reciprocal unit gives r and x_a in cycle 33;
+* q is complete in cycle 27, and the reciprocal unit gives r and x_a in cycle 34;
 * the sixteen M words read at cycles 0 .. 15 enter a 16-word shift register as they arrive and leave it as
-  sources of the M steps in cycles 40 .. 55, so M is read once per update. The register is clocked through its
+  sources of the M steps in cycles 41 .. 56, so M is read once per update. The register is clocked through its
   own ``txiq_clock_gate`` only in those cycles, and the shifted source is registered one cycle ahead;
 * the sample registers are free after the last e issue at cycle 32, and the fetch of the next usable sample may
   launch its first read at cycle 30.
@@ -485,8 +493,8 @@ observation word n + lag in one request per cycle, from n = 0 upward, and keeps 
 its usability. It stops at the first usable n, which fills the sample registers, and discards the two reads
 still in flight. It resumes at n + 1 once the running update has released the sample registers, with its first
 read at cycle 30. An update starts when the sample registers are full and the previous update has reached its
-safe cycle. The next update therefore starts at cycle 59 of the current one when the fetch finds a usable n
-among the next 26 addresses, and one cycle later for each further address it has to read.
+safe cycle. The next update therefore starts at cycle 63 of the current one when the fetch finds a usable n
+among the next 30 addresses, and one cycle later for each further address it has to read.
 ``est_update_start`` is high in the first cycle of each update.
 
 The pair ends when the fetch has passed n + lag = ``capture_length`` - 1 and no update runs, or when
@@ -587,7 +595,7 @@ update.
      - 16c + 8, 9
      - the last coefficient set of chain c, bits 31:0 and 55:32 (bits 31:24 zero)
 
-An update takes 49 cycles, and cycle 48 is the safe cycle.
+An update takes 52 cycles, and cycle 51 is the safe cycle.
 
 .. list-table::
    :header-rows: 1
@@ -629,37 +637,37 @@ An update takes 49 cycles, and cycle 48 is the safe cycle.
      -
      - read 3 .. 5 at 18 .. 20
      - e from w[0] .. w[2] at 19, 21, 23
-   * - 27 .. 30
+   * - 27 .. 31
      -
      -
-     - k[0] .. k[2] at 27 .. 29
-   * - 31 .. 33
+     - k[0] .. k[2] at 28 .. 30
+   * - 32 .. 34
      -
      -
      - M[0][0], M[1][1], M[2][2]
-   * - 34 .. 37
-     - write 0 .. 3
-     - read 0 .. 3
-     - M[0][1] at 34, w[0] at 35, M[0][2] at 36, w[1] at 37
-   * - 38 .. 41
+   * - 35 .. 39
+     - write 0 .. 3 at 36 .. 39
+     - read 0 .. 3 at 35 .. 38
+     - M[0][1] at 35, w[0] at 36, M[0][2] at 37, w[1] at 38, M[1][2] at 39
+   * - 40 .. 43
      - write 4 .. 7
      - write 0 .. 3
-     - M[1][2] at 38
-   * - 42, 43
+     -
+   * - 44, 45
      - write 8, 9 (9 is the scale word)
      - read 4, 5
-     - w[2] at 43
-   * - 44 .. 47
+     - w[2] at 45
+   * - 46 .. 50
      -
-     - write 4, 5 at 46, 47
+     - write 4, 5 at 49, 50
      -
-   * - 48
+   * - 51
      -
      -
      - none (safe cycle)
 
 The scale word is read into the unit at cycle 11 and forgetting is applied to it at cycle 12. q is complete in
-cycle 19, and r and x_a follow in cycle 26. The nine M words read at cycles 0 .. 8 pass through a shift register
-of nine words and leave it as sources of the M steps in cycles 33 .. 41. The sample registers are free after the
+cycle 20, and r and x_a follow in cycle 27. The nine M words read at cycles 0 .. 8 pass through a shift register
+of nine words and leave it as sources of the M steps in cycles 34 .. 42. The sample registers are free after the
 last e issue at cycle 23, and the fetch may launch its first read at cycle 21, so the next update starts at cycle
-49 when the fetch finds a usable n among the next 25 addresses.
+52 when the fetch finds a usable n among the next 28 addresses.

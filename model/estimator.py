@@ -224,7 +224,7 @@ def normalisation(diagonal_or):
 # schedule
 
 READ_TO_ISSUE = 3
-ISSUE_TO_WRITE = 3
+ISSUE_TO_WRITE = 4
 DEPENDENCE = 4
 RECIPROCAL_CYCLES = 7
 
@@ -246,6 +246,16 @@ def state_layout(taps=IMAGE_TAPS):
             layout.append((i, j, "real"))
             layout.append((i, j, "imaginary"))
     return layout, len(layout)
+
+
+def destination(what):
+    if what is None:
+        return None
+    if what[0] == "pi":
+        return "p", what[2] if what[3] else what[1]
+    if what[0] == "e":
+        return ("e",)
+    return None
 
 
 @dataclass
@@ -360,6 +370,12 @@ def build_schedule(taps=IMAGE_TAPS):
         claim(sched.mac, cycle, ("weight", j))
         claim(sched.weight, cycle + ISSUE_TO_WRITE, ("write", 2 * j))
         claim(sched.weight, cycle + ISSUE_TO_WRITE + 1, ("write", 2 * j + 1))
+
+    # only q is forwarded to an accumulation in the next cycle
+    for cycle, what in sched.mac.items():
+        accumulates = (what[0] == "pi" and what[1] != what[2]) or (what[0] == "e" and what[1] != "observation")
+        if accumulates:
+            assert destination(sched.mac.get(cycle - 1)) != destination(what), (cycle, what)
 
     # one safe cycle closes the update
     last = max(max(sched.state), max(sched.weight))

@@ -133,7 +133,9 @@ module txiq_complex_mac (
   end
 
   // stage 3: add the source and the rounding bit
-  assign total_re = 42'(source_re) + 42'(scaled_re_q) + 42'(rounding_re_q);
-  assign total_im = 42'(source_im) + 42'(scaled_im_q) + 42'(rounding_im_q);
+  always_ff @(posedge clk) begin
+    total_re <= 42'(source_re) + 42'(scaled_re_q) + 42'(rounding_re_q);
+    total_im <= 42'(source_im) + 42'(scaled_im_q) + 42'(rounding_im_q);
+  end
 
 endmodule

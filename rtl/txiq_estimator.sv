@@ -137,6 +137,7 @@ module txiq_estimator #(
     source_t    source;
     dest_t      dest;
     logic [1:0] dest_index;
+    logic       forward;
   } pipe_t;
 
   // update schedule
@@ -281,8 +282,8 @@ module txiq_estimator #(
       cycle += 1;
     end
 
-    // q is in its register three cycles after its last issue, and r seven cycles later
-    k_first = cycle + 10;
+    // q is in its register four cycles after its last issue, and r seven cycles later
+    k_first = cycle + 11;
 
     // e = g o - y - w^H u, each weight read just ahead of its issue
     value = idle_issue();
@@ -332,7 +333,7 @@ module txiq_estimator #(
       column = int'(position[1:0]);
       cycle = larger(cycle, k_first + row + 4);
       if (entry > 0) begin
-        cycle = larger(cycle, write - 2);
+        cycle = larger(cycle, write - 3);
       end
       value = idle_issue();
       value.valid = 1'b1;
@@ -347,7 +348,7 @@ module txiq_estimator #(
       value.source = SOURCE_STATE;
       value.dest = DEST_STATE;
       steps[cycle].issue = value;
-      write = cycle + ((row == column) ? 3 : 4);
+      write = cycle + ((row == column) ? 4 : 5);
       cycle += (row == column) ? 1 : 2;
     end
 
@@ -358,7 +359,7 @@ module txiq_estimator #(
       free = 1'b0;
       while (!free) begin
         free = !steps[cycle].issue.valid && !steps[cycle-1].weight_access && !steps[cycle].weight_access &&
-               !steps[cycle+3].weight_access && !steps[cycle+4].weight_access;
+               !steps[cycle+4].weight_access && !steps[cycle+5].weight_access;
         if (!free) begin
           cycle += 1;
         end
@@ -377,17 +378,36 @@ module txiq_estimator #(
       steps[cycle-1].weight_offset = 4'(2 * index);
       steps[cycle].weight_access = 1'b1;
       steps[cycle].weight_offset = 4'(2 * index + 1);
-      steps[cycle+3].weight_access = 1'b1;
-      steps[cycle+3].weight_write = 1'b1;
-      steps[cycle+3].weight_offset = 4'(2 * index);
       steps[cycle+4].weight_access = 1'b1;
       steps[cycle+4].weight_write = 1'b1;
-      steps[cycle+4].weight_offset = 4'(2 * index + 1);
+      steps[cycle+4].weight_offset = 4'(2 * index);
+      steps[cycle+5].weight_access = 1'b1;
+      steps[cycle+5].weight_write = 1'b1;
+      steps[cycle+5].weight_offset = 4'(2 * index + 1);
     end
     return steps;
   endfunction
 
   localparam schedule_t SCHEDULE = build_schedule();
+
+  // only q is forwarded to the next accumulation, so p and e must not accumulate on consecutive issues
+  function automatic logic back_to_back();
+    logic found;
+    found = 1'b0;
+    for (int unsigned index = 1; index < 64; index++) begin
+      if (SCHEDULE[index].issue.valid && SCHEDULE[index].issue.source == SOURCE_DESTINATION &&
+          SCHEDULE[index].issue.dest != DEST_Q && SCHEDULE[index-1].issue.valid &&
+          SCHEDULE[index-1].issue.dest == SCHEDULE[index].issue.dest &&
+          SCHEDULE[index-1].issue.dest_index == SCHEDULE[index].issue.dest_index) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  if (back_to_back()) begin : g_schedule_check
+    $error("p or e accumulates on consecutive issues");
+  end
 
   function automatic int unsigned first_issue(input dest_t dest);
     int unsigned found;
@@ -424,12 +444,12 @@ module txiq_estimator #(
 
   // the M writes follow the first M issue one per cycle, and the scale word comes last
   localparam int unsigned UPDATE_FIRST = first_issue(DEST_STATE);
-  localparam logic [5:0]  STATE_WRITE_FIRST = 6'(UPDATE_FIRST + 3);
-  localparam logic [5:0]  SCALE_WRITE = 6'(UPDATE_FIRST + 3 + STATE_WORDS);
+  localparam logic [5:0]  STATE_WRITE_FIRST = 6'(UPDATE_FIRST + 4);
+  localparam logic [5:0]  SCALE_WRITE = 6'(UPDATE_FIRST + 4 + STATE_WORDS);
   localparam logic [5:0]  SCALE_ARRIVAL = 6'(STATE_WORDS + 2);
   localparam logic [5:0]  OPERAND_SWITCH = 6'(first_issue(DEST_Q));
   localparam logic [5:0]  LAUNCH_STEP = 6'(last_issue(DEST_E) - 3);
-  localparam logic [5:0]  LAST_STEP = 6'(larger(UPDATE_FIRST + 3 + STATE_WORDS, last_weight_access()) + 1);
+  localparam logic [5:0]  LAST_STEP = 6'(larger(UPDATE_FIRST + 4 + STATE_WORDS, last_weight_access()) + 1);
 
   localparam logic [3:0]  SEND_READS = 4'(2 * IMAGE_TAPS + 2);
   localparam logic [3:0]  SEND_WRITE_FIRST = 4'(2 * IMAGE_TAPS + 4);
@@ -750,6 +770,52 @@ module txiq_estimator #(
     return {value[11], value, 5'd0};
   endfunction
 
+  // last stage, limited to the destination's range
+  function automatic logic signed [17:0] saturate18(input logic signed [41:0] value);
+    if (value[41:17] != {25{value[17]}}) begin
+      return {value[41], {17{~value[41]}}};
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [31:0] saturate32(input logic signed [41:0] value);
+    if (value[41:31] != {11{value[31]}}) begin
+      return {value[41], {31{~value[41]}}};
+    end
+    return value[31:0];
+  endfunction
+
+  function automatic logic signed [35:0] saturate36(input logic signed [41:0] value);
+    if (value[41:35] != {7{value[35]}}) begin
+      return {value[41], {35{~value[41]}}};
+    end
+    return value[35:0];
+  endfunction
+
+  pipe_t              issue_pipe;
+  pipe_t              first_q_pipe;
+  pipe_t              second_q_pipe;
+  pipe_t              third_q_pipe;
+  pipe_t              fourth_q_pipe;
+  logic signed [41:0] total_re;
+  logic signed [41:0] total_im;
+  logic signed [17:0] result_re;
+  logic signed [17:0] result_im;
+  logic               forward_a;
+  logic               forward_b;
+
+  assign result_re = saturate18(total_re);
+  assign result_im = saturate18(total_im);
+
+  // a multiplicand whose result is still in the last stage is taken from there
+  assign forward_a = fourth_q_pipe.valid & (fourth_q_pipe.dest_index == issue.a_index) &
+                     (((issue.a_select == A_P) & (fourth_q_pipe.dest == DEST_P)) |
+                      ((issue.a_select == A_K) & (fourth_q_pipe.dest == DEST_K)));
+  assign forward_b = fourth_q_pipe.valid &
+                     (((issue.b_select == B_P) & (fourth_q_pipe.dest == DEST_P) &
+                       (fourth_q_pipe.dest_index == issue.b_index)) |
+                      ((issue.b_select == B_E) & (fourth_q_pipe.dest == DEST_E)));
+
   always_ff @(posedge clk) begin
     if (issue.valid) begin
       case (issue.a_select)
@@ -766,12 +832,12 @@ module txiq_estimator #(
           a_im_q <= sample_operand(sample_obs_q[11:0]);
         end
         A_P: begin
-          a_re_q <= p_re_q[issue.a_index];
-          a_im_q <= p_im_q[issue.a_index];
+          a_re_q <= forward_a ? result_re : p_re_q[issue.a_index];
+          a_im_q <= forward_a ? result_im : p_im_q[issue.a_index];
         end
         A_K: begin
-          a_re_q <= k_re_q[issue.a_index];
-          a_im_q <= k_im_q[issue.a_index];
+          a_re_q <= forward_a ? result_re : k_re_q[issue.a_index];
+          a_im_q <= forward_a ? result_im : k_im_q[issue.a_index];
         end
         default: begin
         end
@@ -798,12 +864,12 @@ module txiq_estimator #(
           b_im_q <= '0;
         end
         B_P: begin
-          b_re_q <= p_re_q[issue.b_index];
-          b_im_q <= p_im_q[issue.b_index];
+          b_re_q <= forward_b ? result_re : p_re_q[issue.b_index];
+          b_im_q <= forward_b ? result_im : p_im_q[issue.b_index];
         end
         default: begin
-          b_re_q <= e_re_q;
-          b_im_q <= e_im_q;
+          b_re_q <= forward_b ? result_re : e_re_q;
+          b_im_q <= forward_b ? result_im : e_im_q;
         end
       endcase
       // products ar*br, ai*bi, ar*bi, ai*br
@@ -833,12 +899,7 @@ module txiq_estimator #(
     endcase
   end
 
-  // control pipeline to stage 3
-  pipe_t issue_pipe;
-  pipe_t first_q_pipe;
-  pipe_t second_q_pipe;
-  pipe_t final_q_pipe;
-
+  // control pipeline to the last stage
   always_comb begin
     issue_pipe.valid      = issue.valid & (issue.dest != DEST_NONE);
     issue_pipe.amount     = amount;
@@ -846,17 +907,23 @@ module txiq_estimator #(
     issue_pipe.source     = issue.source;
     issue_pipe.dest       = issue.dest;
     issue_pipe.dest_index = issue.dest_index;
+    issue_pipe.forward    = 1'b0;
   end
 
+  // q accumulates on consecutive issues, so its source is taken from the last stage then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_q_pipe  <= '0;
       second_q_pipe <= '0;
-      final_q_pipe  <= '0;
+      third_q_pipe  <= '0;
+      fourth_q_pipe <= '0;
     end else begin
-      first_q_pipe  <= issue_pipe;
-      second_q_pipe <= first_q_pipe;
-      final_q_pipe  <= second_q_pipe;
+      first_q_pipe          <= issue_pipe;
+      second_q_pipe         <= first_q_pipe;
+      third_q_pipe          <= second_q_pipe;
+      third_q_pipe.forward  <= third_q_pipe.valid & (third_q_pipe.dest == DEST_Q) &
+                               (second_q_pipe.source == SOURCE_DESTINATION) & (second_q_pipe.dest == DEST_Q);
+      fourth_q_pipe         <= third_q_pipe;
     end
   end
 
@@ -882,7 +949,7 @@ module txiq_estimator #(
     end
   end
 
-  // stage-3 sources
+  // sources
   logic signed [40:0] source_re;
   logic signed [40:0] source_im;
   logic signed [46:0] state_source_re;
@@ -914,12 +981,12 @@ module txiq_estimator #(
   always_comb begin
     source_re = '0;
     source_im = '0;
-    case (final_q_pipe.source)
+    case (third_q_pipe.source)
       SOURCE_DESTINATION: begin
-        case (final_q_pipe.dest)
+        case (third_q_pipe.dest)
           DEST_P: begin
-            source_re = 41'(p_re_q[final_q_pipe.dest_index]);
-            source_im = 41'(p_im_q[final_q_pipe.dest_index]);
+            source_re = 41'(p_re_q[third_q_pipe.dest_index]);
+            source_im = 41'(p_im_q[third_q_pipe.dest_index]);
           end
           DEST_Q: begin
             source_re = 41'(q_q);
@@ -929,6 +996,9 @@ module txiq_estimator #(
             source_im = 41'(e_im_q);
           end
         endcase
+        if (third_q_pipe.forward) begin
+          source_re = 41'(saturate36(total_re));
+        end
       end
       SOURCE_SAMPLE: begin
         source_re = -41'(signed'({sample_y_q[23:12], 4'd0}));
@@ -948,9 +1018,6 @@ module txiq_estimator #(
   end
 
   // multiply-accumulate
-  logic signed [41:0] total_re;
-  logic signed [41:0] total_im;
-
   txiq_complex_mac u_mac (
     .clk       (clk),
     .a_re      (a_re_q),
@@ -965,28 +1032,6 @@ module txiq_estimator #(
     .total_im  (total_im)
   );
 
-  // destinations
-  function automatic logic signed [17:0] saturate18(input logic signed [41:0] value);
-    if (value[41:17] != {25{value[17]}}) begin
-      return {value[41], {17{~value[41]}}};
-    end
-    return value[17:0];
-  endfunction
-
-  function automatic logic signed [31:0] saturate32(input logic signed [41:0] value);
-    if (value[41:31] != {11{value[31]}}) begin
-      return {value[41], {31{~value[41]}}};
-    end
-    return value[31:0];
-  endfunction
-
-  function automatic logic signed [35:0] saturate36(input logic signed [41:0] value);
-    if (value[41:35] != {7{value[35]}}) begin
-      return {value[41], {35{~value[41]}}};
-    end
-    return value[35:0];
-  endfunction
-
   logic        word_overflow_re;
   logic        word_overflow_im;
   logic        diagonal_overflow;
@@ -997,25 +1042,25 @@ module txiq_estimator #(
   assign word_overflow_im  = total_im[41:31] != {11{total_im[31]}};
   assign diagonal_overflow = ~total_re[41] & (total_re[41:31] != 11'd0);
   assign diagonal_value    = total_re[41] ? 32'd0 : (diagonal_overflow ? 32'h7fff_ffff : total_re[31:0]);
-  assign state_result      = final_q_pipe.real_only ? diagonal_value : saturate32(total_re);
+  assign state_result      = fourth_q_pipe.real_only ? diagonal_value : saturate32(total_re);
 
   always_ff @(posedge clk) begin
-    if (final_q_pipe.valid) begin
-      case (final_q_pipe.dest)
+    if (fourth_q_pipe.valid) begin
+      case (fourth_q_pipe.dest)
         DEST_P: begin
-          p_re_q[final_q_pipe.dest_index] <= saturate18(total_re);
-          p_im_q[final_q_pipe.dest_index] <= saturate18(total_im);
+          p_re_q[fourth_q_pipe.dest_index] <= result_re;
+          p_im_q[fourth_q_pipe.dest_index] <= result_im;
         end
         DEST_Q: begin
           q_q <= saturate36(total_re);
         end
         DEST_E: begin
-          e_re_q <= saturate18(total_re);
-          e_im_q <= saturate18(total_im);
+          e_re_q <= result_re;
+          e_im_q <= result_im;
         end
         DEST_K: begin
-          k_re_q[final_q_pipe.dest_index] <= saturate18(total_re);
-          k_im_q[final_q_pipe.dest_index] <= saturate18(total_im);
+          k_re_q[fourth_q_pipe.dest_index] <= result_re;
+          k_im_q[fourth_q_pipe.dest_index] <= result_im;
         end
         default: begin
         end
@@ -1073,8 +1118,8 @@ module txiq_estimator #(
       if (issue.valid && issue.shift == SHIFT_STATE && state_amount[7]) begin
         overflow_q <= 1'b1;
       end
-      if (final_q_pipe.valid && final_q_pipe.dest == DEST_STATE) begin
-        if (final_q_pipe.real_only ? diagonal_overflow : (word_overflow_re | word_overflow_im)) begin
+      if (fourth_q_pipe.valid && fourth_q_pipe.dest == DEST_STATE) begin
+        if (fourth_q_pipe.real_only ? diagonal_overflow : (word_overflow_re | word_overflow_im)) begin
           overflow_q <= 1'b1;
         end
       end
@@ -1100,7 +1145,7 @@ module txiq_estimator #(
     end
     if (start_update) begin
       diagonal_or_q <= '0;
-    end else if (final_q_pipe.valid && final_q_pipe.dest == DEST_STATE && final_q_pipe.real_only) begin
+    end else if (fourth_q_pipe.valid && fourth_q_pipe.dest == DEST_STATE && fourth_q_pipe.real_only) begin
       diagonal_or_q <= diagonal_or_q | diagonal_value[30:0];
     end
   end
@@ -1280,7 +1325,7 @@ module txiq_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    if (final_q_pipe.valid && final_q_pipe.dest == DEST_STATE) begin
+    if (fourth_q_pipe.valid && fourth_q_pipe.dest == DEST_STATE) begin
       state_din_q <= state_result;
       state_im_q  <= saturate32(total_im);
     end else if (step_next == SCALE_WRITE) begin
@@ -1288,7 +1333,7 @@ module txiq_estimator #(
     end else begin
       state_din_q <= state_im_q;
     end
-    if (final_q_pipe.valid && final_q_pipe.dest == DEST_WEIGHT) begin
+    if (fourth_q_pipe.valid && fourth_q_pipe.dest == DEST_WEIGHT) begin
       weight_din_q <= saturate32(total_re);
       weight_im_q  <= saturate32(total_im);
     end else if (send_active_q) begin
