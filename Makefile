@@ -124,10 +124,14 @@ model:
 
 # unit benches of the lanes, writers, coefficient handshake, wrappers, estimator, aligner and a top-level smoke run
 unit:
-	for bench in lane writer coef wrappers aligner top; do sh tests/unit/$$bench/run.sh > /dev/null; echo "unit $$bench passed"; done
-	IMAGE_TAPS=1 sh tests/unit/estimator/run.sh > /dev/null
-	IMAGE_TAPS=2 sh tests/unit/estimator/run.sh > /dev/null
-	echo "unit estimator passed at one and two taps"
+	mkdir -p build/unit
+	for bench in lane writer coef wrappers aligner top estimator:1 estimator:2; do \
+		name=$${bench%%:*}; taps=$${bench#*:}; log=build/unit/$${bench/:/_}.log; \
+		[ "$$taps" = "$$name" ] && taps=2; \
+		IMAGE_TAPS=$$taps sh tests/unit/$$name/run.sh > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		if grep -q "FAIL" $$log || ! grep -q "PASS$$" $$log; then tail -20 $$log; echo "unit $$bench failed"; exit 1; fi; \
+		echo "unit $$bench passed"; \
+	done
 
 # sign-off's bench check at RTL, then its mutants
 bench:

@@ -77,6 +77,7 @@
       "+test=stop_restart +seed=3",
       "+test=resets +seed=4",
       "+test=reset_offsets +seed=5",
+      "+test=config_offsets +seed=12",
       "+test=lost_clock +seed=6",
       "+test=config_stopped +seed=7",
       "+test=capture_edges +seed=8",

@@ -1,0 +1,973 @@
+  // common setup
+  task automatic loop_defaults();
+    real b0[4][2] = '{'{0.020, 0.030}, '{-0.025, 0.015}, '{0.030, -0.020}, '{-0.015, -0.025}};
+    real b1[4][2] = '{'{0.008, -0.006}, '{-0.005, 0.009}, '{0.004, 0.007}, '{-0.007, -0.004}};
+    real dl[4][2] = '{'{8.0, 16.0}, '{-12.0, 6.0}, '{5.0, -14.0}, '{-9.0, -7.0}};
+    for (int c = 0; c < 4; c++) begin
+      b0_re[c] = b0[c][0];
+      b0_im[c] = b0[c][1];
+      b1_re[c] = b1[c][0];
+      b1_im[c] = b1[c][1];
+      d_re[c] = dl[c][0];
+      d_im[c] = dl[c][1];
+    end
+  endtask
+
+  task automatic bench_setup();
+    real period;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period) && period > 1.0) core_half = period / 2.0;
+    void'($urandom(seed));
+    tx_phase = real'($urandom % 16000) / 1000.0;
+    orx_phase = real'($urandom % 16000) / 1000.0;
+    core_phase = real'($urandom % 12000) / 1000.0;
+    loop_defaults();
+    ring_trace_fetch = $test$plusargs("fetch_trace");
+    lb_trace = $test$plusargs("lb_trace");
+    ring_model_reset();
+    for (int c = 0; c < 4; c++) begin
+      en_cur[c] = 1;
+      cur_set[c] = '0;
+    end
+  endtask
+
+  function automatic logic [23:0] estimate_word(int max_updates, int max_rejects, int exponent);
+    return 24'((max_rejects << 14) | (max_updates << 4) | exponent);
+  endfunction
+
+  task automatic short_settings(input int max_updates);
+    ring_write(REG_SETTLE, 24'd16);
+    ring_write(REG_ESTIMATE, estimate_word(max_updates, 4, 6));
+  endtask
+
+  task automatic start_estimation(input logic [3:0] chains);
+    ring_write(REG_RUN, {18'h0, 2'b01, chains});
+    poll_on = 1;
+  endtask
+
+  task automatic read_status_word(input int sel, output logic [23:0] value);
+    bit was_on;
+    was_on = poll_on;
+    poll_pause();
+    status_fetch(sel, value);
+    poll_on = was_on;
+  endtask
+
+  task automatic wait_lb_change(input longint max_cycles, output bit ok);
+    int count_before;
+    longint start;
+    count_before = lb_changes;
+    start = core_cycles;
+    ok = 1;
+    while (lb_changes == count_before) begin
+      #20;
+      if (core_cycles - start > max_cycles) begin
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic random_wait_ns(input int low_ns, input int high_ns);
+    #(real'(low_ns + int'($urandom % (high_ns - low_ns + 1))));
+  endtask
+
+  // workload
+  task automatic run_workload();
+    logic [23:0] w;
+    watchdog_ns = 1.0e6;
+    start_estimation(4'hF);
+    wait_core_cycles(12000);
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    poll_until_chain_sets(1, 4'h3, 80000);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    read_status_word(ST_UPDATE_INTERVAL, w);
+    $display("FIGURE update_cycles %0d", w[7:0]);
+    if (w[7:0] == 0) fail("UPDATE_INTERVAL is 0 after sustained estimation");
+    read_status_word(ST_UPDATES, w);
+    note($sformatf("UPDATES %0d", w[15:0]));
+    if (w[15:0] == 0 || w[15:0] > 512) fail($sformatf("UPDATES %0d for a 160-word capture", w[15:0]));
+    read_status_word(ST_SEQUENCER, w);
+    note($sformatf("SEQUENCER 0x%06h", w));
+    if (w[7:4] != 0) fail($sformatf("chains %b ended by max_rejects under normal load", w[7:4]));
+    final_checks();
+  endtask
+
+  // idle: carrier off, estimator idle, ring busy
+  task automatic run_idle();
+    logic [23:0] w;
+    logic [2:0] lb_hold;
+    longint tx_out_before;
+    bit ok;
+    watchdog_ns = 4.0e5;
+    start_estimation(4'hF);
+    wait_lb_change(20000, ok);
+    ring_write(REG_RUN, 24'h00000F);
+    for (int k = 0; k < 400; k++) begin
+      read_status_word(ST_SEQUENCER, w);
+      if (!w[3]) break;
+    end
+    if (w[3]) fail("sequencer still active long after RUN.run was cleared");
+    stop_request(DOM_TX);
+    clock_stop(DOM_TX);
+    wait_core_cycles(200);
+    lb_hold = {lb_select, lb_phase};
+    tx_out_before = tx_valid_outputs;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    for (int k = 0; k < 8; k++) begin
+      ring_write(REG_CONTROL, 24'h0);
+      ring_read(REG_RUN, w);
+      if (w != 24'h00000F) fail($sformatf("RUN reads 0x%06h while idle", w));
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if ({lb_select, lb_phase} != lb_hold) fail("loopback outputs moved while the estimator was idle");
+    if (stop_ack_tx !== 1'b1) fail("stop_ack_tx fell while clk_tx was stopped");
+    clock_start(DOM_TX, 1);
+    stop_release(DOM_TX);
+    ring_write(REG_RUN, 24'h00001F);
+    wait_lb_change(20000, ok);
+    if (!ok) fail("estimation did not resume after the idle period");
+    final_checks();
+  endtask
+
+  // stop and restart at random points
+  task automatic run_stop_restart();
+    int order[60];
+    int swap;
+    int k;
+    int dom;
+    longint start;
+    longint spent;
+    logic [23:0] w;
+    real hold;
+    bit ok;
+    int per_gap;
+    watchdog_ns = 1.5e6;
+    short_settings(32);
+    set_tol_w = 1000.0;
+    set_tol_c = 8.0;
+    start_estimation(4'hF);
+    for (int i = 0; i < 60; i++) order[i] = i % 3;
+    for (int i = 59; i > 0; i--) begin
+      k = int'($urandom % (i + 1));
+      swap = order[i];
+      order[i] = order[k];
+      order[k] = swap;
+    end
+    start = core_cycles;
+    for (int i = 0; i < 60; i++) begin
+      dom = order[i];
+      spent = core_cycles - start;
+      per_gap = int'((46000 - spent) / (60 - i));
+      if (per_gap < 60) per_gap = 60;
+      case ($urandom % 3)
+        0: begin
+          wait_lb_change(longint'(per_gap), ok);
+          wait_core_cycles(16 + longint'($urandom % 200));
+        end
+        default: wait_core_cycles(longint'($urandom % (2 * per_gap / 3 + 1)));
+      endcase
+      hold = real'(30 + ($urandom % 2000));
+      if (dom == DOM_TX && ($urandom % 8) == 0) hold = real'(5000 + ($urandom % 10000));
+      stop_sequence(dom, hold, ($urandom % 2) == 1);
+    end
+    spent = core_cycles - start;
+    $display("FIGURE stop_cycles %0d", spent);
+    if (spent > 50000) fail($sformatf("60 stops took %0d clk_core cycles", spent));
+    for (int d = 0; d < 3; d++)
+      if (stops_done[d] != 20) fail($sformatf("%s stopped %0d times", dom_name(d), stops_done[d]));
+    if (spent < 50000) wait_core_cycles(50000 - spent);
+    read_status_word(ST_TRANSFERS, w);
+    $display("FIGURE stop_transfers %0d", w[15:0]);
+    if (w[15:0] < 4) fail($sformatf("only %0d coefficient transfers during the stop test", w[15:0]));
+    final_checks();
+  endtask
+
+  bit side_done = 0;
+
+  // a set held in flight: clk_tx stopped once clk_core is on a new chain
+  task automatic hold_set_in_flight(output int chain, output coef_t held, output bit ok);
+    int order_before;
+    longint start;
+    int visits;
+    ok = 0;
+    chain = 0;
+    held = '0;
+    for (int attempt = 0; attempt < 4 && !ok; attempt++) begin
+      visits = lb_new_visits;
+      start = core_cycles;
+      while (lb_new_visits == visits) begin
+        #200;
+        if (core_cycles - start > 60000) begin
+          fail("the sequencer moved to no new chain within 60000 clk_core cycles");
+          return;
+        end
+      end
+      stop_request(DOM_TX);
+      clock_stop(DOM_TX);
+      order_before = global_order;
+      poll_on = 1;
+      start = core_cycles;
+      while (core_cycles - start < 30000) begin
+        #2000;
+        poll_force = 1;
+        if (global_order > order_before && tuples_since_reset > acked_since_reset) begin
+          ok = 1;
+          break;
+        end
+      end
+      if (ok) begin
+        chain = last_tuple_chain;
+        held = last_tuple;
+      end else begin
+        note("no set sent while clk_tx was stopped, trying again");
+        clock_start(DOM_TX, 0);
+        stop_release(DOM_TX);
+      end
+    end
+    if (!ok) fail("no coefficient set was held in flight with clk_tx stopped");
+  endtask
+
+  // a frame whose take falls at a known time; returns that time
+  task automatic post_timed(input bit [6:0] addr, input bit [23:0] data, output realtime take_at);
+    int id;
+    id = ring_post(1, addr, data);
+    while (!ring_sending || ring_queue.size() != 0) @(posedge clk_ring);
+    take_at = $realtime + 32.0 * 2.0 * ring_half;
+  endtask
+
+  task automatic resume_estimation(input int max_updates, input logic [3:0] chains);
+    short_settings(max_updates);
+    start_estimation(chains);
+  endtask
+
+  // each reset alone and together, at minimum length, with accesses right after
+  task automatic run_resets();
+    int order[3];
+    int swap;
+    int k;
+    int dom;
+    int id;
+    logic [23:0] w;
+    logic [23:0] earlier;
+    bit changed;
+    int sets_earlier[4];
+    watchdog_ns = 1.8e6;
+
+    // power-on reset cuts a frame
+    id = ring_post(1, REG_SETTLE, 24'd99);
+    while (!ring_sending) @(posedge clk_ring);
+    repeat (12) @(posedge clk_ring);
+    #(real'($urandom % 100));
+    power_on_reset(400.0);
+    ring_wait_take(id);
+    if (!ring_dropped.exists(id)) fail("frame cut by por_n was taken");
+    ring_read(REG_SETTLE, w);
+
+    // ring frame as soon as the ring has seen two edges after por_n
+    por_post_settle = 20;
+    power_on_reset(400.0);
+    ring_read(REG_SETTLE, w);
+    if (w != 24'd20) fail($sformatf("frame sent right after the ring left reset was lost (SETTLE 0x%06h)", w));
+
+    resume_estimation(8, 4'h3);
+    poll_until_chain_sets(1, 4'h1, 40000);
+
+    // each domain alone, in random order, stop request as the reset ends
+    order = '{DOM_CORE, DOM_TX, DOM_ORX};
+    for (int i = 2; i > 0; i--) begin
+      k = int'($urandom % (i + 1));
+      swap = order[i];
+      order[i] = order[k];
+      order[k] = swap;
+    end
+    for (int i = 0; i < 3; i++) begin
+      dom = order[i];
+      random_wait_ns(100, 20000);
+      if (dom == DOM_CORE) begin
+        poll_pause();
+        status_fetch(ST_TRANSFERS, earlier);
+      end
+      void'(ring_post(1, REG_CONTROL, 24'(1 << dom)));
+      id = ring_post(1, REG_CONTROL, 24'h0);
+      ring_wait_take(id);
+      side_done = 0;
+      fork
+        begin
+          stop_sequence(dom, real'(100 + ($urandom % 1000)), 1);
+          side_done = 1;
+        end
+      join_none
+      wait (side_done);
+      if (dom == DOM_CORE) begin
+        read_status_word(ST_TRANSFERS, w);
+        if (earlier[15:0] >= 1 && w[15:0] >= earlier[15:0])
+          fail($sformatf("TRANSFERS %0d after a clk_core reset, %0d before", w[15:0], earlier[15:0]));
+        poll_on = 1;
+      end
+      note($sformatf("%s reset alone", dom_name(dom)));
+    end
+
+    // all three together at minimum length
+    poll_pause();
+    void'(ring_post(1, REG_CONTROL, 24'h7));
+    id = ring_post(1, REG_CONTROL, 24'h0);
+    ring_wait_take(id);
+    poll_on = 1;
+    note("all soft resets together");
+
+    // por_n alone at minimum length, mid traffic
+    random_wait_ns(100, 3000);
+    poll_pause();
+    power_on_reset(400.0);
+    resume_estimation(8, 4'h3);
+    note("por_n alone");
+    wait_lb_change(20000, changed);
+
+    // por_n during soft resets
+    poll_pause();
+    ring_write(REG_CONTROL, 24'h7);
+    random_wait_ns(100, 2000);
+    power_on_reset(400.0);
+    ring_read(REG_CONTROL, w);
+    resume_estimation(8, 4'h3);
+    note("por_n during soft resets");
+
+    // capture handshakes meet resets of each domain; a long settle lets the frame land on the request
+    ring_write(REG_SETTLE, 24'd400);
+    for (int i = 0; i < 6; i++) begin
+      realtime lead;
+      realtime change_at;
+      dom = i % 3;
+      poll_pause();
+      wait_lb_change(60000, changed);
+      change_at = lb_change_time;
+      lead = 400.0 * 2.0 * core_half - 32.5 * 2.0 * ring_half + real'(int'($urandom % 900) - 200);
+      if (lead > 0.0) #(lead);
+      void'(ring_post(1, REG_CONTROL, 24'(1 << dom)));
+      id = ring_post(1, REG_CONTROL, 24'h0);
+      ring_wait_take(id);
+      note($sformatf("%s reset %0.0f ns after the loopback change", dom_name(dom), ring_take_time[id - 1] - change_at));
+      poll_on = 1;
+      wait_core_cycles(1000);
+    end
+    ring_write(REG_SETTLE, 24'd16);
+
+    // operation resumes on both chains
+    for (int c = 0; c < 2; c++) sets_earlier[c] = chain_sets[c];
+    poll_until_chain_sets(sets_earlier[0] + 1, 4'h1, 60000);
+    poll_until_chain_sets(sets_earlier[1] + 1, 4'h2, 60000);
+    final_checks();
+  endtask
+
+  task automatic wait_for_any_set(input longint max_cycles);
+    int total;
+    longint start;
+    total = global_order;
+    start = core_cycles;
+    while (global_order == total) begin
+      #2000;
+      if (core_cycles - start > max_cycles) begin
+        fail($sformatf("no coefficient set within %0d clk_core cycles", max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // resets at each cycle offset of a coefficient or configuration transfer
+  task automatic run_reset_offsets();
+    int chain;
+    coef_t held;
+    bit ok;
+    realtime take_at;
+    logic [23:0] w;
+    int copied;
+    logic [3:0] mask;
+    watchdog_ns = 1.9e6;
+    resume_estimation(8, 4'h3);
+    poll_until_chain_sets(1, 4'h1, 40000);
+
+    // clk_tx reset while the request is high: the set is copied after the reset
+    for (int i = 0; i < 1; i++) begin
+      hold_set_in_flight(chain, held, ok);
+      if (!ok) break;
+      ring_write(REG_CONTROL, 24'h2);
+      clock_start(DOM_TX, i == 0);
+      #(real'($urandom % 400));
+      side_done = 0;
+      fork
+        begin
+          stop_release(DOM_TX);
+          side_done = 1;
+        end
+      join_none
+      #(real'($urandom % 2000));
+      ring_write(REG_CONTROL, 24'h0);
+      wait (side_done);
+      for (int t = 0; t < 100 && (acked_since_reset < tuples_since_reset || cur_set[chain] != held); t++) #2000;
+      if (cur_set[chain] != held || pending[chain].size() != 0)
+        fail($sformatf("chain %0d does not use the set held over its clk_tx reset: %s, held %s", chain,
+                       coef_text(cur_set[chain]), coef_text(held)));
+      if (acked_since_reset < tuples_since_reset)
+        fail("the set held over a clk_tx reset was not acknowledged");
+      note("clk_tx reset with a coefficient request high");
+    end
+
+    // clk_core reset at each clk_tx cycle of a coefficient transfer
+    copied = 0;
+    for (int k = 17; k < 22; k++) begin
+      string outcome;
+      hold_set_in_flight(chain, held, ok);
+      if (!ok) break;
+      poll_pause();
+      post_timed(REG_CONTROL, 24'h1, take_at);
+      void'(ring_post(1, REG_CONTROL, 24'h0));
+      #(take_at - $realtime - real'(k) * 2.0 * tx_half - 0.5);
+      clock_start(DOM_TX, 0);
+      stop_release(DOM_TX);
+      ring_idle();
+      #3000;
+      poll_on = 1;
+      outcome = (cur_set[chain] == held) ? "reached the lane" : "was lost";
+      if (cur_set[chain] == held) copied++;
+      note($sformatf("clk_core reset %0d clk_tx cycles after the restart, held set %s", k, outcome));
+    end
+
+    if (copied == 0 || copied == 5)
+      note("clk_core resets missed the handshake window: the held set was always lost or always copied");
+
+    poll_until_chain_sets(chain_sets[0] + 1, 4'h1, 60000);
+    final_checks();
+  endtask
+
+  // resets at each cycle offset of a configuration transfer
+  task automatic run_config_offsets();
+    bit ok;
+    realtime take_at;
+    logic [23:0] w;
+    logic [3:0] mask;
+    watchdog_ns = 1.2e6;
+    resume_estimation(8, 4'h3);
+    wait_lb_change(20000, ok);
+
+    // clk_core reset at offsets of a configuration transfer
+    for (int k = 0; k < 10; k++) begin
+      mask = (k % 2) ? 4'h2 : 4'h1;
+      poll_pause();
+      stop_request(DOM_CORE);
+      clock_stop(DOM_CORE);
+      ring_write(REG_RUN, {18'h0, 2'b01, mask});
+      ring_read(REG_RING_STATUS, w);
+      if (!w[1]) fail($sformatf("RING_STATUS 0x%06h shows no clk_core transfer pending while clk_core is stopped", w));
+      post_timed(REG_CONTROL, 24'h1, take_at);
+      void'(ring_post(1, REG_CONTROL, 24'h0));
+      #(take_at - $realtime - real'(k * 5) * 2.0 * core_half - 0.5);
+      clock_start(DOM_CORE, 0);
+      stop_release(DOM_CORE);
+      ring_idle();
+      run_recent[0] = run_recent[1];
+      for (int v = 0; v < 1; v++) begin
+        wait_lb_change(40000, ok);
+        if (!ok) fail("loopback outputs did not move after a clk_core reset");
+        if (!mask[lb_select])
+          fail($sformatf("chain %0d visited with RUN chains %b after a clk_core reset", lb_select, mask));
+      end
+      ring_read(REG_RING_STATUS, w);
+      if (w[1]) fail("clk_core transfer still pending after the restart");
+    end
+    ring_write(REG_RUN, 24'h13);
+    poll_on = 1;
+
+    // clk_tx and clk_orx resets at offsets of their configuration transfers
+    for (int k = 0; k < 4; k++) begin
+      int dom;
+      dom = (k % 2) ? DOM_ORX : DOM_TX;
+      stop_request(dom);
+      clock_stop(dom);
+      if (dom == DOM_TX) ring_write(REG_TX_CONFIG, 24'((k % 4 == 0) ? 4'h2 : 4'hF));
+      else ring_write(REG_ORX_CONFIG, 24'h0);
+      post_timed(REG_CONTROL, 24'(1 << dom), take_at);
+      void'(ring_post(1, REG_CONTROL, 24'h0));
+      #(take_at - $realtime - real'(k * 3) * 2.0 * tx_half - 0.5);
+      clock_start(dom, 0);
+      stop_release(dom);
+      ring_idle();
+      ring_read(REG_RING_STATUS, w);
+      if (w[3:2] != 0) fail($sformatf("RING_STATUS 0x%06h after clk_tx and clk_orx run again", w));
+    end
+    poll_until_chain_sets(chain_sets[0] + 1, 4'h1, 60000);
+    final_checks();
+  endtask
+
+  // clocks that stop without a request
+  task automatic run_lost_clock();
+    logic [23:0] w;
+    bit ok;
+    int sets_before;
+    int order[6] = '{DOM_TX, DOM_ORX, DOM_CORE, DOM_ORX, DOM_TX, DOM_CORE};
+    watchdog_ns = 1.1e6;
+    set_tol_w = 1000.0;
+    set_tol_c = 8.0;
+    resume_estimation(24, 4'h3);
+    for (int i = 0; i < 6; i++) begin
+      wait_lb_change(40000, ok);
+      wait_core_cycles(16 + longint'($urandom % 150));
+      if (order[i] == DOM_CORE) begin
+        poll_pause();
+        core_disturbances++;
+        clock_stop(DOM_CORE);
+        #1500;
+        ring_read(REG_RING_STATUS, w);
+        if (!w[4]) fail($sformatf("RING_STATUS 0x%06h does not show clk_core lost 1.5 us after it stopped", w));
+        #(real'($urandom % 2000));
+        clock_start(DOM_CORE, 1);
+        #3000;
+        ring_read(REG_RING_STATUS, w);
+        if (w[4]) fail($sformatf("RING_STATUS 0x%06h still shows clk_core lost after it returned", w));
+        poll_on = 1;
+      end else begin
+        lose_clock(order[i], real'(400 + ($urandom % 3000)));
+      end
+      note($sformatf("%s lost and restarted", dom_name(order[i])));
+    end
+    for (int c = 0; c < 2; c++) begin
+      sets_before = chain_sets[c];
+      poll_until_chain_sets(sets_before + 1, 4'(1 << c), 40000);
+    end
+    final_checks();
+  endtask
+
+  // configuration written while a domain is stopped or in reset
+  task automatic run_config_stopped();
+    logic [23:0] w;
+    int id;
+    bit ok;
+    watchdog_ns = 1.5e6;
+    set_tol_w = 1000.0;
+    set_tol_c = 8.0;
+    resume_estimation(24, 4'h3);
+    poll_until_chain_sets(1, 4'h3, 40000);
+
+    // frames of the wrong length are dropped
+    id = ring_post(1, REG_SETTLE, 24'd200, 31);
+    id = ring_post(1, REG_SETTLE, 24'd300, 33);
+    ring_read(REG_SETTLE, w);
+
+    // clk_tx stopped
+    note("clk_tx stopped");
+    stop_request(DOM_TX);
+    clock_stop(DOM_TX);
+    ring_write(REG_TX_CONFIG, 24'h5);
+    ring_write(REG_TX_CONFIG, 24'hA);
+    ring_read(REG_RING_STATUS, w);
+    if (!w[2]) fail($sformatf("RING_STATUS 0x%06h shows no clk_tx transfer pending while clk_tx is stopped", w));
+    clock_start(DOM_TX, 1);
+    stop_release(DOM_TX);
+    ensettle_edge = tx_edge + 400;
+    ring_read(REG_RING_STATUS, w);
+    if (w[2]) fail($sformatf("RING_STATUS 0x%06h: clk_tx transfer still pending after restart", w));
+    #20000;
+    ring_write(REG_TX_CONFIG, 24'hF);
+    ensettle_edge = tx_edge + 400;
+
+    // clk_orx stopped, receiver now delivers the conjugate
+    note("clk_orx stopped, receiver now delivers the conjugate");
+    stop_request(DOM_ORX);
+    clock_stop(DOM_ORX);
+    obs_conjugate = 1;
+    ring_write(REG_ORX_CONFIG, 24'h1);
+    ring_write(REG_ORX_CONFIG, 24'h0);
+    ring_write(REG_ORX_CONFIG, 24'h1);
+    ring_read(REG_RING_STATUS, w);
+    if (!w[3]) fail($sformatf("RING_STATUS 0x%06h shows no clk_orx transfer pending while clk_orx is stopped", w));
+    clock_start(DOM_ORX, 0);
+    stop_release(DOM_ORX);
+    wait_new_visit();
+    wait_for_any_set(40000);
+
+    // clk_core stopped
+    note("clk_core stopped");
+    poll_pause();
+    stop_request(DOM_CORE);
+    clock_stop(DOM_CORE);
+    ring_write(REG_ESTIMATE, estimate_word(20, 4, 6));
+    ring_write(REG_ESTIMATE, estimate_word(12, 4, 6));
+    ring_write(REG_SETTLE, 24'd3000);
+    ring_write(REG_SETTLE, 24'd40);
+    ring_read(REG_RING_STATUS, w);
+    if (!w[1]) fail($sformatf("RING_STATUS 0x%06h shows no clk_core transfer pending while clk_core is stopped", w));
+    clock_start(DOM_CORE, 1);
+    stop_release(DOM_CORE);
+    poll_on = 1;
+    wait_new_visit();
+    wait_for_any_set(40000);
+    read_status_word(ST_UPDATES, w);
+    if (w[15:0] != 12) fail($sformatf("UPDATES %0d, max_updates written last is 12", w[15:0]));
+
+    // each domain in reset
+    note("each domain in reset");
+    poll_pause();
+    ring_write(REG_CONTROL, 24'h7);
+    ring_write(REG_TX_CONFIG, 24'h6);
+    ring_write(REG_TX_CONFIG, 24'h9);
+    ring_write(REG_ORX_CONFIG, 24'h1);
+    ring_write(REG_ORX_CONFIG, 24'h0);
+    obs_conjugate = 0;
+    ring_write(REG_ESTIMATE, estimate_word(9, 4, 6));
+    ring_write(REG_ESTIMATE, estimate_word(16, 4, 6));
+    ring_write(REG_CONTROL, 24'h0);
+    poll_on = 1;
+    for (int c = 0; c < 2; c++) poll_until_chain_sets(chain_sets[c] + 1, 4'(1 << c), 40000);
+    ensettle_edge = tx_edge + 400;
+    read_status_word(ST_UPDATES, w);
+    if (w[15:0] != 16) fail($sformatf("UPDATES %0d, max_updates written last is 16", w[15:0]));
+
+    // soft-reset bits clear while a domain is stopped
+    note("soft-reset bits cleared while each domain is stopped");
+    for (int d = 0; d < 3; d++) begin
+      if (d == DOM_CORE) poll_pause();
+      stop_request(d);
+      clock_stop(d);
+      ring_write(REG_CONTROL, 24'(1 << d));
+      ring_write(REG_CONTROL, 24'h0);
+      ring_read(REG_CONTROL, w);
+      if (w != 0) fail($sformatf("CONTROL 0x%06h after clearing with %s stopped", w, dom_name(d)));
+      clock_start(d, 0);
+      stop_release(d);
+      poll_on = 1;
+    end
+    wait_for_any_set(40000);
+    final_checks();
+  endtask
+
+  // lag at the window ends and invalid samples
+  int lag_base_recent[2] = '{0, 0};
+
+  // the reset threshold (16) lets noise peaks of uncorrelated captures through; these runs need rejections
+  int align_threshold = 5000;
+  int align_reads = 0;
+
+  task automatic check_alignment(output int lag, output bit accepted);
+    logic [23:0] w;
+    int threshold;
+    read_status_word(ST_ALIGNMENT, w);
+    align_reads++;
+    lag = int'(w[5:0]);
+    accepted = w[6];
+    threshold = int'(ring_reg[REG_ALIGN][23:8]);
+    if (accepted) begin
+      bit in_window;
+      in_window = 0;
+      for (int k = 0; k < 2; k++)
+        if (lag > lag_base_recent[k] && lag < lag_base_recent[k] + 31) in_window = 1;
+      if (!in_window)
+        fail($sformatf("pair accepted at lag %0d with lag_base %0d (earlier %0d)", lag, lag_base_recent[1],
+                       lag_base_recent[0]));
+      if (int'(w[23:8]) < threshold)
+        fail($sformatf("pair accepted with peak %0d below threshold %0d", w[23:8], threshold));
+    end
+  endtask
+
+  task automatic set_lag_base(input int base);
+    ring_write(REG_ALIGN, 24'((int'(ring_reg[REG_ALIGN][23:8]) << 8) | base));
+    lag_base_recent[0] = lag_base_recent[1];
+    lag_base_recent[1] = base;
+  endtask
+
+  bit expect_reject = 0;
+
+  task automatic wait_new_visit();
+    int visits;
+    longint start;
+    visits = lb_new_visits;
+    start = core_cycles;
+    while (lb_new_visits == visits) begin
+      #200;
+      if (core_cycles - start > 60000) begin
+        fail("the sequencer moved to no new chain within 60000 clk_core cycles");
+        return;
+      end
+    end
+  endtask
+
+  task automatic observe_lags(input int visits, output int low, output int high, output int accepted_count,
+                              output int rejected_count);
+    int lag;
+    bit accepted;
+    bit changed;
+    low = 99;
+    high = -1;
+    accepted_count = 0;
+    rejected_count = 0;
+    for (int v = 0; v < visits; v++) begin
+      wait_lb_change(60000, changed);
+      if (!changed) fail("loopback outputs did not change within 60000 clk_core cycles");
+      check_alignment(lag, accepted);
+      if (accepted && expect_reject)
+        fail($sformatf("pair accepted at lag %0d with lag_base %0d and loop delay %0d", lag, lag_base_recent[1],
+                       loop_delay));
+      if (accepted) accepted_count++;
+      else rejected_count++;
+      if (accepted && lag < low) low = lag;
+      if (accepted && lag > high) high = lag;
+    end
+  endtask
+
+  task automatic run_capture_edges();
+    int low, high, acc, rej;
+    int lag_min, lag_max;
+    logic [23:0] w;
+    logic [23:0] rejects_before;
+    watchdog_ns = 1.6e6;
+    ring_write(REG_ESTIMATE, estimate_word(16, 1, 6));
+    ring_write(REG_SETTLE, 24'd16);
+    ring_write(REG_ALIGN, 24'(align_threshold << 8));
+    start_estimation(4'h3);
+    observe_lags(2, lag_min, lag_max, acc, rej);
+    note($sformatf("lags %0d to %0d with lag_base 0, %0d accepted %0d rejected", lag_min, lag_max, acc, rej));
+    if (acc == 0) begin
+      fail("no pair accepted with the lag inside the window");
+      final_checks();
+      return;
+    end
+
+    // lag at the lower end, then just inside
+    set_lag_base(lag_max);
+    read_status_word(ST_REJECTS, rejects_before);
+    wait_new_visit();
+    expect_reject = 1;
+    observe_lags(2, low, high, acc, rej);
+    expect_reject = 0;
+    if (acc != 0) fail($sformatf("%0d pairs accepted with the lag at the lower end of the window", acc));
+    read_status_word(ST_REJECTS, w);
+    if (w[15:0] <= rejects_before[15:0]) fail("REJECTS did not move with the lag at the window's lower end");
+    read_status_word(ST_SEQUENCER, w);
+    if (w[7:4] == 0) fail("no chain ended by max_rejects with the lag at the window's end");
+    set_lag_base(lag_min - 1);
+    wait_new_visit();
+    observe_lags(1, low, high, acc, rej);
+    if (acc == 0) fail("no pair accepted with the lag just inside the lower end");
+
+    // lag at the upper end, then just inside
+    set_lag_base(0);
+    loop_delay += 31 - lag_min;
+    wait_new_visit();
+    expect_reject = 1;
+    observe_lags(2, low, high, acc, rej);
+    expect_reject = 0;
+    if (acc != 0) fail($sformatf("%0d pairs accepted with the lag at the upper end of the window", acc));
+    loop_delay -= 1 + lag_max - lag_min;
+    wait_new_visit();
+    observe_lags(1, low, high, acc, rej);
+    if (acc == 0) fail("no pair accepted with the lag just inside the upper end");
+    loop_delay = 12;
+
+    // invalid samples on both inputs
+    set_tol_w = 600.0;
+    set_tol_c = 4.0;
+    tx_invalid_rate = 0.04;
+    orx_invalid_rate = 0.04;
+    wait_new_visit();
+    wait_for_any_set(40000);
+    tx_invalid_rate = 0.0;
+    orx_invalid_rate = 0.0;
+    final_checks();
+  endtask
+
+  // convergence on wideband samples
+  task automatic run_convergence();
+    real e_re, e_im, sum_re, sum_im, pow_e, pow_x, image_db, leak;
+    logic [96:0] o, p, i0;
+    real zr, zi, xr, xi;
+    coef_t want;
+    longint t0;
+    int n;
+    watchdog_ns = 1.6e6;
+    ring_write(REG_SETTLE, 24'd16);
+    ring_write(REG_ESTIMATE, estimate_word(64, 4, 6));
+    start_estimation(4'h3);
+    poll_until_chain_sets(3, 4'h3, 150000);
+    ring_write(REG_RUN, 24'h03);
+    #130000;
+    poll_pause();
+    poll_force = 1;
+    poll_once();
+    for (int c = 0; c < 4; c++) chain_drain(c);
+    for (int c = 0; c < 2; c++) begin
+      want = expected_set(c);
+      note($sformatf("chain %0d converged to %s, loop wants %s", c, coef_text(chain_last_reported[c]), coef_text(want)));
+      if (coef_distance_w(chain_last_reported[c], want) > 50.0 || coef_distance_c(chain_last_reported[c], want) > 1.0)
+        fail($sformatf("chain %0d set %s is outside 50 (image, Q1.15) or 1 LSB (leakage) of %s", c,
+                       coef_text(chain_last_reported[c]), coef_text(want)));
+      if (cur_set[c] != chain_last_reported[c])
+        fail($sformatf("chain %0d lane holds %s, last set reported %s", c, coef_text(cur_set[c]),
+                       coef_text(chain_last_reported[c])));
+    end
+
+    // residual image and leakage on the loop output
+    t0 = tx_edge;
+    n = 4096;
+    #(real'(n + 16) * 2.0 * tx_half);
+    for (int c = 0; c < 2; c++) begin
+      sum_re = 0.0;
+      sum_im = 0.0;
+      pow_e = 0.0;
+      pow_x = 0.0;
+      for (longint t = t0; t < t0 + n; t++) begin
+        loop_sample(c, t, zr, zi);
+        i0 = in_hist[hist_index(t - 3)];
+        xr = real'(field_i(i0[24*c+:24]));
+        xi = real'(field_q(i0[24*c+:24]));
+        sum_re += zr - xr;
+        sum_im += zi - xi;
+        pow_x += xr * xr + xi * xi;
+      end
+      sum_re /= real'(n);
+      sum_im /= real'(n);
+      for (longint t = t0; t < t0 + n; t++) begin
+        loop_sample(c, t, zr, zi);
+        i0 = in_hist[hist_index(t - 3)];
+        e_re = zr - real'(field_i(i0[24*c+:24])) - sum_re;
+        e_im = zi - real'(field_q(i0[24*c+:24])) - sum_im;
+        pow_e += e_re * e_re + e_im * e_im;
+      end
+      image_db = 10.0 * $log10(pow_e / pow_x);
+      leak = $sqrt(sum_re * sum_re + sum_im * sum_im);
+      $display("FIGURE residual_image_chain%0d_centi_db %0d", c, longint'(image_db * 100.0));
+      note($sformatf("chain %0d residual image %0.1f dBc, leakage %0.2f LSB", c, image_db, leak));
+      if (image_db > -48.0) fail($sformatf("chain %0d residual image %0.1f dBc above -48 dBc", c, image_db));
+      if (leak > 1.0) fail($sformatf("chain %0d residual leakage %0.2f LSB above 1 LSB", c, leak));
+    end
+    final_checks();
+  endtask
+
+  // full-scale samples and large coefficients
+  task automatic run_saturation();
+    real b0[4][2] = '{'{0.05, -0.45}, '{-0.06, 0.45}, '{0.04, 0.50}, '{-0.05, -0.50}};
+    watchdog_ns = 1.0e6;
+    for (int c = 0; c < 4; c++) begin
+      source_kind[c] = SRC_FULL;
+      b0_re[c] = b0[c][0];
+      b0_im[c] = b0[c][1];
+      b1_re[c] = 0.1 * b0[c][1];
+      b1_im[c] = -0.1 * b0[c][0];
+      d_re[c] = (c % 2) ? 150.0 : -200.0;
+      d_im[c] = (c % 2) ? -180.0 : 120.0;
+    end
+    g_re = 0.45;
+    g_im = 0.2;
+    tx_invalid_rate = 0.01;
+    short_settings(32);
+    start_estimation(4'hF);
+    poll_until_chain_sets(1, 4'hF, 80000);
+    #20000;
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("chain %0d rails reached %b", c, rails_hit[c]));
+      if (rails_hit[c] != 4'hF) fail($sformatf("chain %0d saturated only on rails %b (I high, I low, Q high, Q low)", c,
+                                               rails_hit[c]));
+    end
+    final_checks();
+  endtask
+
+  // a muted chain, then a wrong lag window
+  task automatic run_silent_chain();
+    logic [23:0] w;
+    int sets_earlier[4];
+    int visiting;
+    int first_chain;
+    int total_earlier;
+    bit ok;
+    watchdog_ns = 1.3e6;
+    source_kind[2] = SRC_ZERO;
+    chain_quiet[2] = 1;
+    ring_write(REG_SETTLE, 24'd16);
+    ring_write(REG_ESTIMATE, estimate_word(24, 1, 6));
+    ring_write(REG_ALIGN, 24'(align_threshold << 8));
+    start_estimation(4'h7);
+    while (lb_visits[0] < 2) wait_lb_change(60000, ok);
+    poll_until_chain_sets(1, 4'h3, 40000);
+    read_status_word(ST_SEQUENCER, w);
+    if (!w[6]) fail($sformatf("SEQUENCER 0x%06h: muted chain 2 not ended by max_rejects", w));
+    if (w[7] || w[5] || w[4]) fail($sformatf("SEQUENCER 0x%06h: a transmitting chain ended by max_rejects", w));
+    if (chain_sets[2] != 0) fail($sformatf("muted chain 2 received %0d sets", chain_sets[2]));
+
+    // wrong window, then corrected
+    ring_write(REG_ALIGN, 24'((align_threshold << 8) | 28));
+    for (int v = 0; v < 3; v++) begin
+      wait_lb_change(60000, ok);
+      if (!ok) fail("sequencer stuck with the lag outside the window");
+    end
+    total_earlier = global_order;
+    for (int c = 0; c < 4; c++) sets_earlier[c] = chain_sets[c];
+    for (int v = 0; v < 3; v++) wait_lb_change(60000, ok);
+    if (global_order != total_earlier) fail("sets still arrive with the lag outside the window");
+    read_status_word(ST_SEQUENCER, w);
+    if (w[5:4] != 2'b11) fail($sformatf("SEQUENCER 0x%06h: chains 0 and 1 not ended by max_rejects with the wrong window", w));
+    ring_write(REG_ALIGN, 24'(align_threshold << 8));
+    visiting = int'(lb_select);
+    wait_for_any_set(60000);
+    first_chain = last_tuple_chain;
+    note($sformatf("ALIGN corrected during a visit to chain %0d, first set after it for chain %0d", visiting, first_chain));
+    if (first_chain == visiting) fail($sformatf("chain %0d got a set from the visit during which ALIGN was corrected", visiting));
+    final_checks();
+  endtask
+
+  task automatic run_probe();
+    logic [23:0] w;
+    bit ok;
+    int d;
+    int chains;
+    watchdog_ns = 3.0e6;
+    if ($value$plusargs("delay=%d", d)) loop_delay = d;
+    if (!$value$plusargs("chains=%d", chains)) chains = 1;
+    if ($value$plusargs("settle=%d", d)) ring_write(REG_SETTLE, 24'(d));
+    if ($value$plusargs("updates=%d", d)) ring_write(REG_ESTIMATE, estimate_word(d, 4, 6));
+    start_estimation(4'(chains));
+    if ($test$plusargs("nopoll")) poll_on = 0;
+    if ($test$plusargs("quiet")) begin
+      wait_core_cycles(70000);
+      poll_on = 1;
+      #30000;
+    end
+    for (int v = 0; v < 8 && !$test$plusargs("quiet"); v++) begin
+      note($sformatf("lb_select %0d lb_phase %0d", lb_select, lb_phase));
+      wait_lb_change(60000, ok);
+      read_status_word(ST_ALIGNMENT, w);
+      note($sformatf("ALIGNMENT lag %0d accepted %0d peak %0d", w[5:0], w[6], w[23:8]));
+      read_status_word(ST_UPDATES, w);
+      note($sformatf("UPDATES %0d", w[15:0]));
+    end
+    final_checks();
+  endtask
+
+  // main
+  initial begin
+    bench_setup();
+    fork
+      begin
+        while ($realtime < watchdog_ns) #1000;
+        fail($sformatf("watchdog: run did not end within %0.0f ns", watchdog_ns));
+        finish_bench();
+      end
+    join_none
+    power_on_reset(600.0);
+    #(500.0);
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "stop_restart": run_stop_restart();
+      "resets": run_resets();
+      "reset_offsets": run_reset_offsets();
+      "config_offsets": run_config_offsets();
+      "lost_clock": run_lost_clock();
+      "config_stopped": run_config_stopped();
+      "capture_edges": run_capture_edges();
+      "convergence": run_convergence();
+      "saturation": run_saturation();
+      "silent_chain": run_silent_chain();
+      "probe": run_probe();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
