@@ -15,18 +15,32 @@ rest on their typical-only Liberty and are estimates.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Cells (IMAGE_TAPS = 1) | about 37,000 | 45,130 after synthesis | runs/r01_trial_synthesis.rst, 5a93c2c |
-| Estimator update | at most 64 clk_core cycles | 49 (unit bench, model count) | tests/unit/estimator, 5a93c2c |
-| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | open | |
-| Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | open | |
-| Top-level bench at RTL | every run passes | open | |
+| Cells, IMAGE_TAPS = 1 | about 37,000 | 88,272 after synthesis (open: 2.4 times the plan) | runs/r01_trial_synthesis.rst, 5a93c2c |
+| Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 6c0be75 |
+| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,075 core cycles | bench run stop_restart, 6c0be75 |
+| Top-level bench at RTL | every run passes | 15 of 19 items pass; 3 runs and the clk_scan item open | `make bench`, 6c0be75 |
+| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | see runs/runs.rst | |
+| Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | see runs/runs.rst | |
+| `signoff --early` on the CI placement | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | `make early`, 23ea078 |
 | Skew / insertion delay | 0.6 ns / 3.5 ns | not run (no clock tree yet) | |
 | Recovery, removal, gating | met at ss and ff | not run | |
 | Idle standard-cell power | at most 15% of full load | not run | |
 | Static IR drop | at most 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-The design is not signed off. What is open is listed in `signoff/pending` and below.
+The design is not signed off. Every open item, with its figure and cause, is in `signoff/pending`.
+
+Closed: the specification, interface and review table; the reference model (29 checks and 31 tests pass); the
+full RTL at its planned structure; unit benches bit exact against the model; the top-level bench's workload,
+idle, stop and restart, resets, lost clock, configuration while stopped, capture edges and saturation runs; the
+constraints for both modes; the flow through detailed placement with a designed floorplan, power grid and nine
+scan chains; the floorplan and scan check with its failing case.
+
+Open: the cell count (88,272 against about 37,000: Kogge-Stone adders are needed for timing at ss); three bench
+runs (reset offsets, convergence at one tap, silent chain) and a bench run on clk_scan; placed timing against the
+5% bar (runs/runs.rst); clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
+project's scan shift, skew and insertion, four-state reset and idle-power scripts. The locked limits plan 74,000
+cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
 ## Layout of the repository
 
