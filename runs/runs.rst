@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slack is setup at ss with placement parasitics and ideal clocks
+(``make placed-timing``), in ns; hold, overflow and DRC are given once the stages that produce them have run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 10 10 10 8 8 14 8
+
+   * - Run
+     - Stage reached
+     - WNS clk_core
+     - WNS clk_tx
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - C
+     - detailed placement
+     - -11.08
+     - -6.61
+     - -5,936
+     - not read
+     - not run
+     - not run
+     - 2,471 x 1,765
+     - r01
+   * - D
+     - global placement
+     - -2.03
+     - +2.86
+     - -604.8
+     - +0.054
+     - not run
+     - not run
+     - 2,471 x 1,765
+     - r01
+   * - E
+     - detailed placement
+     - +0.78
+     - +3.29
+     - 0
+     - not read
+     - not run
+     - not run
+     - 2,471 x 1,765
+     - r02

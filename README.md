@@ -6,7 +6,7 @@ small-cell radio. Each chain's lane adds an image FIR on the input's conjugate a
 at 79 MHz measure the residual impairments of each chain through one shared observation receiver and send
 new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd, with six SRAM macros.
 
-![placed layout](doc/images/placed.png)
+![placed layout, run E: the six SRAMs in two rows under the power grid](doc/images/placed.png)
 
 ## Status
 
@@ -19,8 +19,8 @@ rest on their typical-only Liberty and are estimates.
 | Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 6c0be75 |
 | Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,075 core cycles | bench run stop_restart, 6c0be75 |
 | Top-level bench at RTL | every run passes | 15 of 19 items pass; 3 runs and the clk_scan item open | `make bench`, 6c0be75 |
-| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | see runs/runs.rst | |
-| Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | see runs/runs.rst | |
+| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | +0.784 ns after detailed placement | runs/r02_placed_timing.rst (run E), 0c38af4 |
+| Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | +3.288 / +7.524 ns | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | `signoff --early` on the CI placement | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | `make early`, 23ea078 |
 | Skew / insertion delay | 0.6 ns / 3.5 ns | not run (no clock tree yet) | |
 | Recovery, removal, gating | met at ss and ff | not run | |
@@ -34,11 +34,10 @@ Closed: the specification, interface and review table; the reference model (29 c
 full RTL at its planned structure; unit benches bit exact against the model; the top-level bench's workload,
 idle, stop and restart, resets, lost clock, configuration while stopped, capture edges and saturation runs; the
 constraints for both modes; the flow through detailed placement with a designed floorplan, power grid and nine
-scan chains; the floorplan and scan check with its failing case.
+scan chains, meeting setup at ss with ideal clocks (run E); the floorplan and scan check with its failing case.
 
 Open: the cell count (88,272 against about 37,000: Kogge-Stone adders are needed for timing at ss); three bench
-runs (reset offsets, convergence at one tap, silent chain) and a bench run on clk_scan; placed timing against the
-5% bar (runs/runs.rst); clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
+runs (reset offsets, convergence at one tap, silent chain) and a bench run on clk_scan; clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
 project's scan shift, skew and insertion, four-state reset and idle-power scripts. The locked limits plan 74,000
 cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
