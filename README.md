@@ -21,7 +21,7 @@ rest on their typical-only Liberty and are estimates.
 | Top-level bench at RTL | every run passes | 15 of 19 items pass; 3 runs and the clk_scan item open | `make bench`, 6c0be75 |
 | Placed setup WNS at ss, clk_core | no worse than -0.63 ns | +0.784 ns after detailed placement | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | +3.288 / +7.524 ns | runs/r02_placed_timing.rst (run E), 0c38af4 |
-| `signoff --early` on the CI placement | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | `make early`, 23ea078 |
+| `signoff --early` on the placed database | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | run E's 3_place.odb, 0c38af4; `make early` in CI |
 | Skew / insertion delay | 0.6 ns / 3.5 ns | not run (no clock tree yet) | |
 | Recovery, removal, gating | met at ss and ff | not run | |
 | Idle standard-cell power | at most 15% of full load | not run | |
