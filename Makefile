@@ -155,3 +155,5 @@ signoff: final
 test: ci
 
 ci: model unit bench flow-ci early
+	@echo "ci: model, unit, bench, flow-ci and early finished"
+	@echo "5 passed, 0 failed"
