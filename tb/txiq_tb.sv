@@ -4,6 +4,7 @@ module txiq_tb;
   import txiq_tb_pkg::*;
 
   localparam int HIST = 65536;
+  localparam int IMAGE_TAPS = 1;
   localparam int DOM_CORE = 0;
   localparam int DOM_TX = 1;
   localparam int DOM_ORX = 2;
@@ -129,10 +130,12 @@ module txiq_tb;
   bit tx_short = 0;
   bit orx_short = 0;
   real short_pulse_ns = 0.4;
+  bit setup_done = 0;
   longint core_cycles = 0;
   longint ring_cycle = 0;
 
   initial begin
+    wait (setup_done);
     #(core_phase);
     forever begin
       if (!core_run) begin
@@ -155,6 +158,7 @@ module txiq_tb;
   end
 
   initial begin
+    wait (setup_done);
     #(tx_phase);
     forever begin
       if (!tx_run) begin
@@ -177,6 +181,7 @@ module txiq_tb;
   end
 
   initial begin
+    wait (setup_done);
     #(orx_phase);
     forever begin
       if (!orx_run) begin
@@ -210,10 +215,7 @@ module txiq_tb;
   always @(posedge clk_core) core_cycles++;
   always @(posedge clk_ring) ring_cycle++;
 
-  bit ring_trace = 0;
   bit ring_trace_fetch = 0;
-  always @(negedge clk_ring)
-    if (ring_trace) $display("ring %0d por %b in %b%b out %b%b", ring_cycle, por_n, ring_in_frame, ring_in_data, ring_out_frame, ring_out_data);
 
   task automatic clock_stop(input int dom);
     case (dom)
@@ -971,7 +973,8 @@ module txiq_tb;
     feed_source(e, t, 0);
   endfunction
 
-  // transmit driver, sampler and checker
+  // transmit driver, sampler and checker; inputs move 1 ns after the edge so that the gated clocks inside the
+  // design never see the new value in the edge's own time step
   longint tx_valid_outputs = 0;
 
   always @(posedge clk_tx) begin

@@ -143,6 +143,7 @@
 
   task automatic stop_request(input int dom);
     bit ok;
+    if (dom == DOM_CORE) wait (!batch_active);
     if (dom == DOM_CORE) core_disturbances++;
     if (dom == DOM_TX) tx_disturb_begin();
     set_stop_req(dom, 1);
@@ -275,6 +276,7 @@
       fail($sformatf("TRANSFERS went back from %0d to %0d without a reset", acked_since_reset, count));
     acked_since_reset = count;
     if (tuple_any && s == last_tuple && c == last_tuple_chain) return;
+    // the LAST words survive a reset of clk_core, and they are no new set
     if (!tuple_any && count == 0 && ((s == '0 && c == 0) || (s == tuple_before_reset && c == chain_before_reset)))
       return;
     tuple_any = 1;
@@ -294,6 +296,8 @@
     chain_last_reported[c] = s;
     chain_last_reported_at[c] = $realtime;
     note($sformatf("set %0d for chain %0d (TRANSFERS %0d): %s", global_order, c, count, coef_text(s)));
+    if (IMAGE_TAPS == 1 && (s.w1_re != 0 || s.w1_im != 0))
+      fail($sformatf("LAST_W1 words %0d, %0d are not 0 with one image tap", s.w1_re, s.w1_im));
     if (set_tol_w > 0.0) begin
       want = expected_set(c);
       sets_checked++;
@@ -304,11 +308,14 @@
     chain_learn(c, entry);
   endfunction
 
+  bit batch_active = 0;
+
   task automatic poll_once();
     logic [23:0] t0;
     logic [23:0] v[8];
     int sel[8];
     bit ok;
+    ok = 0;
     status_peek(ST_TRANSFERS, t0);
     if (t0 == poll_transfers && !poll_force) return;
     sel[0] = ST_LAST_W0_RE;
@@ -317,8 +324,10 @@
     sel[3] = ST_LAST_W1_IM;
     sel[4] = ST_LAST_LEAKAGE;
     sel[5] = ST_TRANSFERS;
-    status_fetch_quick(6, sel, v, ok);
+    batch_active = 1;
+    for (int attempt = 0; attempt < 4 && !ok; attempt++) status_fetch_quick(6, sel, v, ok);
     if (!ok) status_fetch_batch(6, sel, v, ok);
+    batch_active = 0;
     if (ok && v[5] == t0) begin
       record_tuple(t0, v);
       poll_transfers = t0;

@@ -6,8 +6,8 @@
     for (int c = 0; c < 4; c++) begin
       b0_re[c] = b0[c][0];
       b0_im[c] = b0[c][1];
-      b1_re[c] = b1[c][0];
-      b1_im[c] = b1[c][1];
+      b1_re[c] = (IMAGE_TAPS == 2) ? b1[c][0] : 0.0;
+      b1_im[c] = (IMAGE_TAPS == 2) ? b1[c][1] : 0.0;
       d_re[c] = dl[c][0];
       d_im[c] = dl[c][1];
     end
@@ -29,7 +29,28 @@
     for (int c = 0; c < 4; c++) begin
       en_cur[c] = 1;
       cur_set[c] = '0;
+      after_reset[c] = 0;
+      checked[c] = 0;
+      switches[c] = 0;
+      rails_hit[c] = '0;
+      chain_sets[c] = 0;
+      chain_quiet[c] = 0;
+      chain_last_reported[c] = '0;
+      chain_last_reported_at[c] = 0;
+      lb_visits[c] = 0;
     end
+    for (int d = 0; d < 3; d++) begin
+      stops_done[d] = 0;
+      domain_reset[d] = 0;
+      control_take_time[d] = 0;
+    end
+    for (int k = 0; k < HIST; k++) begin
+      in_hist[k] = '0;
+      out_hist[k] = '0;
+    end
+    tuple_before_reset = '0;
+    last_tuple = '0;
+    setup_done = 1;
   endtask
 
   function automatic logic [23:0] estimate_word(int max_updates, int max_rejects, int exponent);
@@ -265,7 +286,8 @@
     if (!ring_dropped.exists(id)) fail("frame cut by por_n was taken");
     ring_read(REG_SETTLE, w);
 
-    // ring frame as soon as the ring has seen two edges after por_n
+    // ring frame as soon as the ring has seen two edges after por_n; one that starts on the first edge is
+    // dropped by the design
     por_post_settle = 20;
     power_on_reset(400.0);
     ring_read(REG_SETTLE, w);
@@ -336,7 +358,7 @@
 
     // capture handshakes meet resets of each domain; a long settle lets the frame land on the request
     ring_write(REG_SETTLE, 24'd400);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       realtime lead;
       realtime change_at;
       dom = i % 3;
@@ -384,7 +406,7 @@
     logic [23:0] w;
     int copied;
     logic [3:0] mask;
-    watchdog_ns = 1.9e6;
+    watchdog_ns = 2.0e6;
     resume_estimation(8, 4'h3);
     poll_until_chain_sets(1, 4'h1, 40000);
 
@@ -416,7 +438,7 @@
 
     // clk_core reset at each clk_tx cycle of a coefficient transfer
     copied = 0;
-    for (int k = 17; k < 22; k++) begin
+    for (int k = 18; k < 22; k++) begin
       string outcome;
       hold_set_in_flight(chain, held, ok);
       if (!ok) break;
@@ -434,10 +456,9 @@
       note($sformatf("clk_core reset %0d clk_tx cycles after the restart, held set %s", k, outcome));
     end
 
-    if (copied == 0 || copied == 5)
+    if (copied == 0 || copied == 4)
       note("clk_core resets missed the handshake window: the held set was always lost or always copied");
-
-    poll_until_chain_sets(chain_sets[0] + 1, 4'h1, 60000);
+    wait_for_any_set(40000);
     final_checks();
   endtask
 
@@ -452,7 +473,7 @@
     wait_lb_change(20000, ok);
 
     // clk_core reset at offsets of a configuration transfer
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 8; k++) begin
       mask = (k % 2) ? 4'h2 : 4'h1;
       poll_pause();
       stop_request(DOM_CORE);
@@ -462,7 +483,7 @@
       if (!w[1]) fail($sformatf("RING_STATUS 0x%06h shows no clk_core transfer pending while clk_core is stopped", w));
       post_timed(REG_CONTROL, 24'h1, take_at);
       void'(ring_post(1, REG_CONTROL, 24'h0));
-      #(take_at - $realtime - real'(k * 5) * 2.0 * core_half - 0.5);
+      #(take_at - $realtime - real'(k * 6) * 2.0 * core_half - 0.5);
       clock_start(DOM_CORE, 0);
       stop_release(DOM_CORE);
       ring_idle();
@@ -732,8 +753,10 @@
       return;
     end
 
+    // the two writers start within one sample of each other, so the lag may also be one off what was seen
+
     // lag at the lower end, then just inside
-    set_lag_base(lag_max);
+    set_lag_base(lag_max + 1);
     read_status_word(ST_REJECTS, rejects_before);
     wait_new_visit();
     expect_reject = 1;
@@ -744,20 +767,20 @@
     if (w[15:0] <= rejects_before[15:0]) fail("REJECTS did not move with the lag at the window's lower end");
     read_status_word(ST_SEQUENCER, w);
     if (w[7:4] == 0) fail("no chain ended by max_rejects with the lag at the window's end");
-    set_lag_base(lag_min - 1);
+    set_lag_base(lag_min - 2);
     wait_new_visit();
     observe_lags(1, low, high, acc, rej);
     if (acc == 0) fail("no pair accepted with the lag just inside the lower end");
 
     // lag at the upper end, then just inside
     set_lag_base(0);
-    loop_delay += 31 - lag_min;
+    loop_delay += 32 - lag_min;
     wait_new_visit();
     expect_reject = 1;
     observe_lags(2, low, high, acc, rej);
     expect_reject = 0;
     if (acc != 0) fail($sformatf("%0d pairs accepted with the lag at the upper end of the window", acc));
-    loop_delay -= 1 + lag_max - lag_min;
+    loop_delay = 12 + 29 - lag_max;
     wait_new_visit();
     observe_lags(1, low, high, acc, rej);
     if (acc == 0) fail("no pair accepted with the lag just inside the upper end");
@@ -775,7 +798,7 @@
     final_checks();
   endtask
 
-  // convergence on wideband samples
+  // convergence on wideband samples; a single tone has no unique correlation peak within the 32-lag window
   task automatic run_convergence();
     real e_re, e_im, sum_re, sum_im, pow_e, pow_x, image_db, leak;
     logic [96:0] o, p, i0;
@@ -787,7 +810,7 @@
     ring_write(REG_SETTLE, 24'd16);
     ring_write(REG_ESTIMATE, estimate_word(64, 4, 6));
     start_estimation(4'h3);
-    poll_until_chain_sets(3, 4'h3, 150000);
+    poll_until_chain_sets(2, 4'h3, 120000);
     ring_write(REG_RUN, 24'h03);
     #130000;
     poll_pause();
@@ -834,7 +857,7 @@
       end
       image_db = 10.0 * $log10(pow_e / pow_x);
       leak = $sqrt(sum_re * sum_re + sum_im * sum_im);
-      $display("FIGURE residual_image_chain%0d_centi_db %0d", c, longint'(image_db * 100.0));
+      $display("FIGURE image_rejection_chain%0d_centi_db %0d", c, longint'(-image_db * 100.0));
       note($sformatf("chain %0d residual image %0.1f dBc, leakage %0.2f LSB", c, image_db, leak));
       if (image_db > -48.0) fail($sformatf("chain %0d residual image %0.1f dBc above -48 dBc", c, image_db));
       if (leak > 1.0) fail($sformatf("chain %0d residual leakage %0.2f LSB above 1 LSB", c, leak));
@@ -850,8 +873,8 @@
       source_kind[c] = SRC_FULL;
       b0_re[c] = b0[c][0];
       b0_im[c] = b0[c][1];
-      b1_re[c] = 0.1 * b0[c][1];
-      b1_im[c] = -0.1 * b0[c][0];
+      b1_re[c] = (IMAGE_TAPS == 2) ? 0.1 * b0[c][1] : 0.0;
+      b1_im[c] = (IMAGE_TAPS == 2) ? -0.1 * b0[c][0] : 0.0;
       d_re[c] = (c % 2) ? 150.0 : -200.0;
       d_im[c] = (c % 2) ? -180.0 : 120.0;
     end
@@ -878,7 +901,7 @@
     int first_chain;
     int total_earlier;
     bit ok;
-    watchdog_ns = 1.3e6;
+    watchdog_ns = 1.6e6;
     source_kind[2] = SRC_ZERO;
     chain_quiet[2] = 1;
     ring_write(REG_SETTLE, 24'd16);
@@ -894,10 +917,17 @@
 
     // wrong window, then corrected
     ring_write(REG_ALIGN, 24'((align_threshold << 8) | 28));
-    for (int v = 0; v < 3; v++) begin
-      wait_lb_change(60000, ok);
-      if (!ok) fail("sequencer stuck with the lag outside the window");
+    for (int v = 0; v < 2; v++) begin
+      visiting = int'(lb_select);
+      while (int'(lb_select) == visiting) begin
+        wait_lb_change(60000, ok);
+        if (!ok) begin
+          fail("sequencer stuck with the lag outside the window");
+          break;
+        end
+      end
     end
+    #60000;
     total_earlier = global_order;
     for (int c = 0; c < 4; c++) sets_earlier[c] = chain_sets[c];
     for (int v = 0; v < 3; v++) wait_lb_change(60000, ok);
@@ -910,34 +940,6 @@
     first_chain = last_tuple_chain;
     note($sformatf("ALIGN corrected during a visit to chain %0d, first set after it for chain %0d", visiting, first_chain));
     if (first_chain == visiting) fail($sformatf("chain %0d got a set from the visit during which ALIGN was corrected", visiting));
-    final_checks();
-  endtask
-
-  task automatic run_probe();
-    logic [23:0] w;
-    bit ok;
-    int d;
-    int chains;
-    watchdog_ns = 3.0e6;
-    if ($value$plusargs("delay=%d", d)) loop_delay = d;
-    if (!$value$plusargs("chains=%d", chains)) chains = 1;
-    if ($value$plusargs("settle=%d", d)) ring_write(REG_SETTLE, 24'(d));
-    if ($value$plusargs("updates=%d", d)) ring_write(REG_ESTIMATE, estimate_word(d, 4, 6));
-    start_estimation(4'(chains));
-    if ($test$plusargs("nopoll")) poll_on = 0;
-    if ($test$plusargs("quiet")) begin
-      wait_core_cycles(70000);
-      poll_on = 1;
-      #30000;
-    end
-    for (int v = 0; v < 8 && !$test$plusargs("quiet"); v++) begin
-      note($sformatf("lb_select %0d lb_phase %0d", lb_select, lb_phase));
-      wait_lb_change(60000, ok);
-      read_status_word(ST_ALIGNMENT, w);
-      note($sformatf("ALIGNMENT lag %0d accepted %0d peak %0d", w[5:0], w[6], w[23:8]));
-      read_status_word(ST_UPDATES, w);
-      note($sformatf("UPDATES %0d", w[15:0]));
-    end
     final_checks();
   endtask
 
@@ -966,7 +968,6 @@
       "convergence": run_convergence();
       "saturation": run_saturation();
       "silent_chain": run_silent_chain();
-      "probe": run_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

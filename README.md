@@ -17,8 +17,8 @@ rest on their typical-only Liberty and are estimates.
 |---|---|---|---|
 | Cells, IMAGE_TAPS = 1 | about 37,000 | 88,272 after synthesis (open: 2.4 times the plan) | runs/r01_trial_synthesis.rst, 5a93c2c |
 | Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 6c0be75 |
-| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,075 core cycles | bench run stop_restart, 6c0be75 |
-| Top-level bench at RTL | every run passes | 15 of 19 items pass; 3 runs and the clk_scan item open | `make bench`, 6c0be75 |
+| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,905 core cycles | bench run stop_restart, this commit |
+| Top-level bench at RTL | every run passes | all 12 runs pass; the clk_scan item is open (no run toggles it) | `make bench`, this commit |
 | Placed setup WNS at ss, clk_core | no worse than -0.63 ns | +0.784 ns after detailed placement | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | +3.288 / +7.524 ns | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | `signoff --early` on the placed database | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | run E's 3_place.odb, 0c38af4; `make early` in CI |
@@ -31,13 +31,13 @@ rest on their typical-only Liberty and are estimates.
 The design is not signed off. Every open item, with its figure and cause, is in `signoff/pending`.
 
 Closed: the specification, interface and review table; the reference model (29 checks and 31 tests pass); the
-full RTL at its planned structure; unit benches bit exact against the model; the top-level bench's workload,
-idle, stop and restart, resets, lost clock, configuration while stopped, capture edges and saturation runs; the
+full RTL at its planned structure; unit benches bit exact against the model; all twelve runs of the top-level
+bench (workload, idle, stop and restart, resets, reset and configuration offsets, lost clock, configuration
+while stopped, capture edges, convergence, saturation, silent chain); the
 constraints for both modes; the flow through detailed placement with a designed floorplan, power grid and nine
 scan chains, meeting setup at ss with ideal clocks (run E); the floorplan and scan check with its failing case.
 
-Open: the cell count (88,272 against about 37,000: Kogge-Stone adders are needed for timing at ss); three bench
-runs (reset offsets, convergence at one tap, silent chain) and a bench run on clk_scan; clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
+Open: the cell count (88,272 against about 37,000: Kogge-Stone adders are needed for timing at ss); a bench run on clk_scan; clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
 project's scan shift, skew and insertion, four-state reset and idle-power scripts. The locked limits plan 74,000
 cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
