@@ -17,8 +17,8 @@ rest on their typical-only Liberty and are estimates.
 |---|---|---|---|
 | Cells, IMAGE_TAPS = 1 | about 37,000 | 88,272 after synthesis (open: 2.4 times the plan) | runs/r01_trial_synthesis.rst, 5a93c2c |
 | Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 6c0be75 |
-| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,905 core cycles | bench run stop_restart, this commit |
-| Top-level bench at RTL | every run passes | all 12 runs pass; the clk_scan item is open (no run toggles it) | `make bench`, this commit |
+| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,905 core cycles | bench run stop_restart, 8446dc9 |
+| Top-level bench at RTL | every run passes | all 12 runs pass; the clk_scan item is open (no run toggles it) | `make bench`, 8446dc9 |
 | Placed setup WNS at ss, clk_core | no worse than -0.63 ns | +0.784 ns after detailed placement | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | +3.288 / +7.524 ns | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | `signoff --early` on the placed database | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | run E's 3_place.odb, 0c38af4; `make early` in CI |
