@@ -33,7 +33,7 @@ measure. The pair is accepted when all of these hold:
 
 ``threshold`` is therefore in units of 16 measure LSBs, and ``align_peak`` reports the peak measure divided by
 16 (truncated, saturated at 65535) in the same unit. With o = g y the peak measure is about
-128 |g| E(|I| + |Q|) LSBs, times a factor between 1 and 1.41 that depends on the phase of g.
+128 ``|g| E(|I| + |Q|)`` LSBs, times a factor between 1 and 1.41 that depends on the phase of g.
 
 Inverse gain
 """"""""""""
@@ -56,7 +56,7 @@ right together (arithmetic, one bit per cycle) until every component has a magni
    g_re = sign(Nr) * min(floor(|Nr| * 2^13 / D), 2^17 - 1)
    g_im = sign(Ni) * min(floor(|Ni| * 2^13 / D), 2^17 - 1)
 
-The inverse gain (g_re, g_im) is signed 18-bit Q5.13 per component, so |1/g| must stay below 16. The products
+The inverse gain (g_re, g_im) is signed 18-bit Q5.13 per component, so ``|1/g|`` must stay below 16. The products
 are formed by a sequential multiplier that takes one bit of Cr and one of Ci per cycle (MSB first, 16 cycles for
 a sum of two products), and each quotient by a restoring divider in 17 cycles after an overflow test. A zero D
 gives the saturated value.

@@ -59,7 +59,7 @@ the upper 12 bits and Q in the lower 12 bits, both two's complement.
    * - ``scan_out[8:0]``
      - out
      - clk_scan
-     - Scan chain outputs. Low in functional mode.
+     - Scan chain outputs. In functional mode each follows the last register of its chain and must be ignored.
    * - ``tx_in_data[95:0]``
      - in
      - clk_tx
@@ -212,7 +212,8 @@ of reset. Unused bits read as 0.
      - CAPTURE
      - core
      - 160
-     - [9:0] capture_length in words. A write below 160 stores 160 and a write above 512 stores 512.
+     - [9:0] capture_length in words. Only bits 9:0 of the write are used: a value below 160 stores 160 and one
+       above 512 stores 512, so a write of 0x000400 stores 160.
    * - 0x05
      - SETTLE
      - core
@@ -222,7 +223,8 @@ of reset. Unused bits read as 0.
      - ALIGN
      - core
      - 0x001000
-     - [4:0] lag_base, the first lag of the 32-lag window; [23:8] threshold on the correlation peak.
+     - [4:0] lag_base, the first lag of the 32-lag window; [23:8] threshold on the correlation peak. The reset
+       threshold must be replaced before a run (see Alignment settings).
    * - 0x07
      - ESTIMATE
      - core
@@ -249,13 +251,34 @@ of reset. Unused bits read as 0.
 The threshold, the magnitude it is compared with, the forgetting exponent's range and the estimator's use of
 ``clear`` are given in the estimator chapter of the specification.
 
+Alignment settings
+^^^^^^^^^^^^^^^^^^
+
+The reset threshold of 16 lies far below the correlation peaks of uncorrelated captures. With it, a pair whose
+observation does not follow its reference, such as one from a silent chain or one whose lag lies outside the
+window, is accepted at a wrong lag and is passed to the estimator. The largest measure of an uncorrelated
+capture is about 3.5 times the rms magnitude of the observation samples in LSBs, in the threshold's unit, while
+a correlated pair peaks at about ``8 |g| E(|I| + |Q|)`` times 1 to 1.41. With I and Q uniform over -1400 to 1400
+and ``|g| = 0.65`` (observation rms about 750 LSBs) the peaks are about 10,000 and uncorrelated captures reach
+about 2,600. Software must therefore write ALIGN.threshold before it sets RUN.run, to about half the expected
+peak, which is 5,000 at those levels.
+
+The aligner needs a wideband stimulus, such as modulated traffic or a multi-tone signal of many tones. A single
+tone gives a correlation that repeats with its period, so at periods below 32 samples several lags of the
+window come within 10% of the peak, and a slower tone gives one broad peak. The first largest measure then
+often lies at a wrong lag.
+
 Status words
 ^^^^^^^^^^^^
 
 A write to STATUS_SELECT clears RING_STATUS[0] and asks clk_core for the named word. When the word arrives it is
-stored in STATUS_DATA and RING_STATUS[0] is set. While clk_core is stopped, gated or in reset the fetch waits.
-A word of more than one field is taken in one clk_core cycle. Words that belong together, such as a coefficient
-set, must be read with the transfer count before and after, and read again if the count moved.
+stored in STATUS_DATA and RING_STATUS[0] is set, both at the fifth ``clk_ring`` edge after the one that takes the
+write, whenever clk_core runs and is out of reset. A root gate closed for idleness does not delay it, because the
+fetch opens the gate. A read of STATUS_DATA in the frame that follows the write therefore returns the new word.
+While clk_core is stopped, lost or in reset the fetch waits and completes after the domain runs again. If
+STATUS_SELECT is written again before a fetch completes, the fetch in flight still loads its word into
+STATUS_DATA but leaves RING_STATUS[0] at 0, and one fetch of the latest select follows. A word of more than one
+field is taken in one clk_core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +293,11 @@ set, must be read with the transfer count before and after, and read again if th
        reset (sticky, one bit per chain), [8] estimator overflow (sticky), [23:12] pairs estimated, modulo 4096.
    * - 1
      - TRANSFERS
-     - [15:0] coefficient sets acknowledged by clk_tx, modulo 65536; [17:16] chain of the last set sent.
+     - [15:0] coefficient sets acknowledged by clk_tx since the last reset of clk_core, modulo 65536; [17:16]
+       chain of the set in the sender's shadow.
    * - 2
      - LAST_W0_RE
-     - [15:0] real part of image tap 0 of the last set sent.
+     - [15:0] real part of image tap 0 of the set in the sender's shadow.
    * - 3
      - LAST_W0_IM
      - [15:0] imaginary part of image tap 0.
@@ -301,6 +325,20 @@ set, must be read with the transfer count before and after, and read again if th
        reset.
 
 Other selects return 0.
+
+TRANSFERS[15:0] counts the coefficient sets that clk_tx has acknowledged since the last reset of clk_core
+(``por_n`` or CONTROL[0]), and restarts at 0 with that reset. A set whose request a clk_core reset drops is not
+counted, whether or not clk_tx copied it. TRANSFERS[17:16] and the LAST words show the set in the coefficient
+sender's shadow, which is loaded when the estimator hands the set over, before clk_tx acknowledges it. While
+clk_tx runs the count follows the load within 0.1 us, and while clk_tx is stopped or in reset the set waits
+there uncounted, so the set shown is either the last one counted or the next one. The shadow has no reset, so a
+reset of clk_core leaves these words unchanged, and after ``por_n`` they are undefined until the first set is
+loaded. A set is read whole by fetching TRANSFERS before and after its words and fetching again if
+TRANSFERS changed. One fetch takes at least one frame (3.3 us), so this holds while clk_tx runs. A set read while
+clk_tx does not run (``stop_ack_tx`` at 1, clock lost or in reset) must be read again once it runs.
+
+No status word gives IMAGE_TAPS. It is fixed at 1 by the build, as the specification states, so LAST_W1_RE and
+LAST_W1_IM read 0.
 
 Transfers between domains
 -------------------------
@@ -410,20 +448,27 @@ inactive.
      - All of the above and the ring: every register returns to its reset value.
 
 No port accepts a transfer while the logic behind it is in reset: ``tx_in_*`` and ``orx_in_*`` are ignored,
-``stop_ack_*`` stays 0, and ring frames are ignored while ``por_n`` is low.
+``stop_ack_*`` stays 0, and ring frames are ignored while ``por_n`` is low. The ring leaves reset at the second
+rising edge of ``clk_ring`` that samples ``por_n`` high, and it takes a frame whose first bit is sampled at the
+third such edge or later. A frame with a bit sampled earlier, or one that ``por_n`` cuts, is dropped without
+effect and is not passed on. A frame leaving on ``ring_out_*`` when ``por_n`` falls is cut short.
 
 Minimum lengths
 ^^^^^^^^^^^^^^^
 
-``por_n`` must be low for at least 400 ns, which is four ``clk_ring`` periods. The bound comes from the ring's
-frame receiver, which must see at least one ``clk_ring`` edge with the reset applied so that a frame in flight
-is discarded, plus margin for the flip-flops' minimum reset pulse. Every other flip-flop with a reset clears
-asynchronously, and the pipelines without a reset carry a valid bit that is cleared. Clocks may run or not
-during ``por_n``, but each domain needs two edges of its own clock after ``por_n`` rises before it leaves reset.
+``por_n`` must be low for at least 400 ns, which is four ``clk_ring`` periods. Every register that holds control
+state, in every domain and at both ends of every handshake, is cleared asynchronously as soon as ``por_n``
+falls, without a clock edge, and the pipelines without a reset carry a valid bit that is cleared with them. A
+frame in flight is discarded by a reset of any length, as above. The length therefore has to cover only the
+minimum reset pulse of the flip-flops at the ends of the reset trees, a few nanoseconds, and 400 ns is the
+specified margin over it. Clocks may run or not during ``por_n``, but each domain needs two edges of its own
+clock after ``por_n`` rises before it leaves reset.
 
 A soft reset lasts from the frame that sets its bit to the frame that clears it, so it is at least 33
-``clk_ring`` cycles (3.3 us) long, which covers two edges of any running clock. The other domains' handshakes
-need no minimum length, because each side recovers by the rules above.
+``clk_ring`` cycles (3.3 us) long. It also asserts the domain's reset asynchronously, so it needs no clock edge
+of the domain while it is applied, and the domain leaves reset at the second edge of its own clock after the
+bit is cleared. The handshakes of the domain need no minimum length, because each side recovers by the rules
+above.
 
 Stop and restart
 ----------------
@@ -439,12 +484,23 @@ integrator is:
 6. Wait for ``stop_ack_<domain>`` to be 0. The domain runs again.
 
 The domain acknowledges at its next safe point: for clk_tx after any coefficient copy in progress, for clk_core
-at the end of the current estimator update, and for clk_orx at once. It then closes its root gate. A capture
-that a stop interrupts is abandoned and repeated once both writers run again. A coefficient set in flight
-stays in the sender's shadow until clk_tx acknowledges it.
+at the end of the current estimator update or coefficient-set write, and for clk_orx at once. ``stop_ack``
+rises at the third edge of the domain's clock after ``stop_req`` rises if the domain is then at a safe point,
+and otherwise at the edge that ends its next safe cycle. The root gate is closed from that edge on. A capture
+that a stop interrupts is abandoned and repeated once both writers run again. A coefficient set in flight stays
+in the sender's shadow until clk_tx acknowledges it.
 
 A clock that stops without a request is detected by a monitor: clk_core watches clk_tx and clk_orx, and
-clk_ring watches clk_core. The monitor closes the lost domain's root gate asynchronously within about 100 ns
-(clk_tx, clk_orx) or 800 ns (clk_core) of the last edge. When the clock returns, the gate reopens only after 16
-clean edges, so a short first pulse never reaches the gated tree. Any capture in that domain is abandoned.
-RING_STATUS[4] shows a lost clk_core.
+clk_ring watches clk_core. The monitor declares the clock lost and closes the domain's root gate
+asynchronously 10 to 11 clk_core cycles (about 130 ns) after the last edge of clk_tx or clk_orx, and 0.8 to
+1.1 us after the last edge of clk_core, whose monitor toggle changes only every 16 edges. When the clock
+returns, the gate reopens only after 16 clean edges, so a short first pulse never reaches the gated tree. Any
+capture in that domain is abandoned. RING_STATUS[4] shows a lost clk_core.
+
+A requested stop that lasts longer than the monitor's detection time is detected in the same way, so the
+16-edge rule also sets the end of the restart. With ``stop_req`` lowered just after the clock restarts,
+``stop_ack`` falls at the 21st or 22nd edge of the restarted clk_tx or clk_orx, and a coefficient set waiting
+in the sender's shadow reaches the lanes at the next edge, the 22nd or 23rd. For clk_core ``stop_ack`` falls 36
+to 58 edges (0.46 to 0.73 us) after the restart. After a shorter stop, or when ``stop_req`` is lowered later,
+``stop_ack`` falls at the third edge after ``stop_req`` falls, and a waiting coefficient set is copied at the
+fourth.

@@ -30,7 +30,8 @@ estimates, independent of the coefficients in force.
 The sizing parameter ``IMAGE_TAPS`` is 1 or 2. The trial synthesis gave 60,900 cells at two taps, with about
 7,700 cells per lane, so each tap costs about 15,500 cells across the four lanes. One tap comes nearest the
 planned 37,000 cells, and ``IMAGE_TAPS`` is therefore 1 in this implementation (the synthesis record in runs/).
-The RTL and the model support both values.
+The RTL and the model support both values. The value is fixed by the build, and no register or status word
+reports it, so software takes it from this specification.
 
 Lane arithmetic
 ^^^^^^^^^^^^^^^
@@ -252,7 +253,9 @@ The island of clk_tx and of clk_orx toggles a flip-flop on every edge, and that 
 cycles without a change. clk_ring does the same for clk_core after 8 of its cycles. A lost clock clears the
 domain's gate enable asynchronously, which the sdlclkp latch takes while the clock is low. When the toggles
 resume the lost indication is released through a two-stage synchronizer in the lost domain, which then counts
-16 edges of its own clock before the gate may reopen (DR-8).
+16 edges of its own clock before the gate may reopen (DR-8). A requested stop that outlasts the monitor's
+detection time is detected in the same way, so its restart waits for the same 16 edges. The resulting delays
+are given with the stop and restart sequence in the interface chapter.
 
 Resets
 ^^^^^^
