@@ -48,7 +48,7 @@ $(eval $(call stamp,floorplan,flow/size_core.py flow/floorplan.tcl flow/scan_swa
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl,))
 $(eval $(call stamp,global_place,flow/scan_stitch.tcl,TXIQ_CI=$(TXIQ_CI)))
 $(eval $(call stamp,place,flow/tie_padding.tcl,))
-$(eval $(call stamp,cts,flow/post_cts.tcl,))
+$(eval $(call stamp,cts,flow/clock_roots.tcl flow/clock_balance.tcl flow/post_cts.tcl,))
 $(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl,))
 
 .PHONY: FORCE
@@ -157,3 +157,4 @@ test: ci
 ci: model unit bench flow-ci early
 	@echo "ci: model, unit, bench, flow-ci and early finished"
 	@echo "5 passed, 0 failed"
+include mk/gates.mk

@@ -67,6 +67,9 @@ export POST_GLOBAL_PLACE_TCL = $(TXIQ_ROOT)/flow/scan_stitch.tcl
 export TXIQ_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
 
 # clock tree and repair
+# Leaf clusters of up to 30 sinks within 100 um take one level off the lanes' and the core's trees.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TXIQ_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -78,4 +81,4 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TXIQ_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TXIQ_ROOT)/flow/post_global_route.tcl
 export PRE_DETAIL_PLACE_TCL = $(TXIQ_ROOT)/flow/tie_padding.tcl
-export PRE_CTS_TCL = $(TXIQ_ROOT)/flow/tie_padding.tcl
+export PRE_CTS_TCL = $(TXIQ_ROOT)/flow/clock_roots.tcl

@@ -11,8 +11,9 @@ set macro_gap 60.0
 set site_width 0.46
 
 # SRAMs with their top edge 0.8 um above a multiple of 6.9 um route without overflow at their pins.
+# The weight macro is the exception: its north face carries both data buses of port 0, and with that offset
+# global routing overflowed at 73 of those pins. With its top edge on a grid line it routes clean.
 set macro_grid 6.9
-set macro_grid_offset 0.8
 
 proc find_macro {block name} {
   foreach inst [$block getInsts] {
@@ -53,27 +54,27 @@ proc orient_for {master bus want} {
 }
 
 # macro rows
-set north_row {u_ref_ram0 dout1 S u_ref_ram1 dout1 S u_state_ram dout0 S}
-set south_row {u_obs_ram0 dout1 N u_obs_ram1 dout1 N u_weight_ram dout0 N}
+set north_row {u_ref_ram0 dout1 S 0.8 u_ref_ram1 dout1 S 0.8 u_state_ram dout0 S 0.8}
+set south_row {u_obs_ram0 dout1 N 0.8 u_obs_ram1 dout1 N 0.8 u_weight_ram dout0 N 0.0}
 
 foreach {row side} [list $north_row north $south_row south] {
   set row_width [expr {-$macro_gap}]
-  foreach {name bus want} $row {
+  foreach {name bus want offset} $row {
     set master [[find_macro $block $name] getMaster]
     set row_width [expr {$row_width + [$master getWidth] / double($dbu) + $macro_gap}]
   }
   set x [expr {$core_lx + ($core_ux - $core_lx - $row_width) / 2}]
   set x [expr {ceil($x / $site_width) * $site_width}]
 
-  foreach {name bus want} $row {
+  foreach {name bus want offset} $row {
     set inst [find_macro $block $name]
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     if {$side eq "north"} {
-      set top [expr {floor(($core_uy - $edge_inset - $macro_grid_offset) / $macro_grid) * $macro_grid + $macro_grid_offset}]
+      set top [expr {floor(($core_uy - $edge_inset - $offset) / $macro_grid) * $macro_grid + $offset}]
     } else {
-      set top [expr {ceil(($core_ly + $edge_inset + $height - $macro_grid_offset) / $macro_grid) * $macro_grid + $macro_grid_offset}]
+      set top [expr {ceil(($core_ly + $edge_inset + $height - $offset) / $macro_grid) * $macro_grid + $offset}]
     }
     set orient [orient_for $master $bus $want]
     $inst setOrient $orient

@@ -12,7 +12,7 @@ EDGE_INSET = 70.0
 MACRO_GAP = 60.0
 MAX_HALO = 10.0
 MACRO_GRID = 6.9
-MACRO_GRID_OFFSET = 0.8
+MACRO_GRID_OFFSET = {"u_weight_ram": 0.0}
 
 # west to east, with the face that each row turns its read or estimator port to
 MACRO_ROWS = {
@@ -134,9 +134,10 @@ def check_macros(block, dbu, core, halo):
             inset = core[3] - box[3] if side == "north" else box[1] - core[1]
             if not EDGE_INSET <= inset < EDGE_INSET + MACRO_GRID:
                 fail("macro", name, f"{inset:.2f} um from the {side} core edge, planned {EDGE_INSET}")
-            offset = (box[3] - MACRO_GRID_OFFSET) % MACRO_GRID
+            planned = MACRO_GRID_OFFSET.get(name, 0.8)
+            offset = (box[3] - planned) % MACRO_GRID
             if min(offset, MACRO_GRID - offset) > 0.003:
-                fail("macro", name, f"top edge {box[3]:.3f} um is not 0.8 um above a multiple of 6.9 um")
+                fail("macro", name, f"top edge {box[3]:.3f} um is not {planned} um above a multiple of 6.9 um")
             if previous is not None:
                 gap = box[0] - boxes[previous][2]
                 if not MACRO_GAP <= gap <= MACRO_GAP + 0.5:

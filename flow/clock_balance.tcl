@@ -1,0 +1,108 @@
+# island against gated branch
+# The tree builder pads each control island with a chain of delay buffers to match the gated tree, and overshoots
+# by up to 0.8 ns at ss. Buffers are taken off the end of each chain until the island's mean arrival is within one
+# buffer of the gated registers' mean.
+set block [ord::get_db_block]
+
+proc branch_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      lappend sinks [list gate $inst]
+    } elseif {[string match *clkbuf* $master]} {
+      lappend sinks {*}[branch_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks [list sink $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+foreach domain {core tx orx} {
+  set mux [$block findInst u_${domain}_control/u_root_mux/u_cell]
+  set gate [$block findInst u_${domain}_control/g_gated.u_root_gate/u_cell]
+
+  set gated {}
+  foreach item [branch_sinks [[$gate findITerm GCLK] getNet]] {
+    lassign $item kind object
+    if {$kind eq "sink"} {
+      lappend gated $object
+    }
+  }
+
+  # the delay chain starts at the root and ends where the island's own tree begins
+  set chain {}
+  set net [[$mux findITerm X] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match delaybuf_* [$inst getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+  }
+  if {[llength $chain] == 0} {
+    puts "clock balance: $domain has no delay chain"
+    continue
+  }
+
+  set island {}
+  foreach item [branch_sinks $net] {
+    lassign $item kind object
+    if {$kind eq "sink"} {
+      lappend island $object
+    }
+  }
+
+  set excess [expr {[mean_arrival $island] - [mean_arrival $gated]}]
+  set step 0.2
+  set count [expr {min([llength $chain], max(0, int(floor($excess / $step))))}]
+  puts [format "clock balance: %-4s island %.3f ns after the gated mean, %d of %d delay buffers removed" $domain \
+    $excess $count [llength $chain]]
+  # remove_buffers strips every buffer when its argument matches nothing, so the chain is cut in the database
+  foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+    if {$count == 0} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+estimate_parasitics -placement
