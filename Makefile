@@ -49,7 +49,7 @@ $(eval $(call stamp,floorplan,flow/size_core.py flow/floorplan.tcl flow/scan_swa
 $(eval $(call stamp,global_place,flow/scan_stitch.tcl,TXIQ_CI=$(TXIQ_CI)))
 $(eval $(call stamp,place,flow/tie_padding.tcl,))
 $(eval $(call stamp,cts,flow/clock_roots.tcl flow/clock_balance.tcl flow/post_cts.tcl,))
-$(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl,))
+$(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl flow/eco.tcl,))
 
 .PHONY: FORCE
 FORCE:
@@ -72,8 +72,13 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
+# the ECO round reads the router's 5_3_fillcell.odb and replaces 5_route.odb for the final stage
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final

@@ -80,10 +80,12 @@ set_input_delay {*}[at_mean_arrival clk_ring] -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}[at_mean_arrival clk_ring] -max 30.0 [get_ports {scan_out[8]}]
 set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0 [get_ports {scan_out[8]}]
 
-# north: stop acknowledges, read asynchronously by the stop sequencer outside, bounded to half their own period
-set_max_delay 6.329 -from [get_clocks clk_core] -to [get_ports stop_ack_core]
-set_max_delay 8.138 -from [get_clocks clk_tx] -to [get_ports stop_ack_tx]
-set_max_delay 8.138 -from [get_clocks clk_orx] -to [get_ports stop_ack_orx]
+# north: stop acknowledges, read asynchronously by the stop sequencer outside
+# Each is bounded to half its own period from the launching register, without the clock's insertion delay, which
+# the outside reader does not see.
+set_max_delay 6.329 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports stop_ack_core]
+set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_ports stop_ack_tx]
+set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_ports stop_ack_orx]
 
 # crossings: every transfer is a four-phase handshake whose data is held while the request is high, and every
 # request and acknowledge enters a two-stage txiq_sync, so each crossing needs only a bound on its skew of one
