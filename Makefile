@@ -17,7 +17,7 @@ SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS = $(foreach name,$(SRAMS),$(WORK_HOME)/views/$(name).lef $(WORK_HOME)/views/$(name)_TT_1p8V_25C.lib)
 CONSTRAINTS = $(wildcard constraints/*.sdc) flow/flow.sdc
 
-.PHONY: all synth floorplan global_place place cts route final flow-ci flow-checks check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan global_place place cts route eco final flow-ci flow-checks check-floorplan check-floorplan-bad
 .PHONY: model bench signoff test
 
 all: final
@@ -49,7 +49,7 @@ $(eval $(call stamp,floorplan,flow/size_core.py flow/floorplan.tcl flow/scan_swa
 $(eval $(call stamp,global_place,flow/scan_stitch.tcl,TXIQ_CI=$(TXIQ_CI)))
 $(eval $(call stamp,place,flow/tie_padding.tcl,))
 $(eval $(call stamp,cts,flow/clock_roots.tcl flow/clock_balance.tcl flow/post_cts.tcl,))
-$(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl flow/eco.tcl,))
+$(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl,))
 
 .PHONY: FORCE
 FORCE:
@@ -72,13 +72,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-# the ECO round reads the router's 5_3_fillcell.odb and replaces 5_route.odb for the final stage
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
-	rm -f $(RESULTS)/5_4_eco.odb
+
+# ECO round on the router's 5_3_fillcell.odb, written as 5_4_eco.odb; the final stage does not read it yet
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
@@ -90,6 +89,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
+eco: $(RESULTS)/5_4_eco.odb
 
 # continuous integration: synthesis through global placement in a build of its own, then the checks on the placed database
 flow-ci:
@@ -154,8 +154,12 @@ placed-timing:
 	TXIQ_ODB=$(RESULTS)/3_place.odb TXIQ_SDC=constraints/func.sdc $(OPENROAD) scripts/placed_timing.tcl \
 		| tee $(WORK_HOME)/placed_timing_ss.txt
 
+# the whole sign-off on the final database, then the project's own checks; every check runs even when one fails
 signoff: final
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) --out build/signoff/txiq || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift scan-shift-bad four-state four-state-bad own-checks || status=1; \
+	exit $$status
 
 test: ci
 
@@ -163,3 +167,4 @@ ci: model unit bench flow-ci early
 	@echo "ci: model, unit, bench, flow-ci and early finished"
 	@echo "5 passed, 0 failed"
 include mk/gates.mk
+include mk/own.mk

@@ -49,3 +49,9 @@ reason = "outside pins, asynchronous by the specification"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the SDC's 0.75 ns holds
+# those pins instead.
+[[timing.macro_pin]]
+name = ["u_*_ram*/u_macro/addr0*", "u_*_ram*/u_macro/addr1*", "u_*_ram*/u_macro/wmask0*"]
+reason = "the macros' 0.04 ns input slew limit is below what any sky130_fd_sc_hd driver gives over the pin wire"
