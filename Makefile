@@ -81,6 +81,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
+	$(ORFS) do-gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -138,9 +139,9 @@ unit:
 		echo "unit $$bench passed"; \
 	done
 
-# sign-off's bench check at RTL, then its mutants
+# sign-off's bench and coverage checks at RTL, then its mutants
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants

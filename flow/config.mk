@@ -82,3 +82,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TXIQ_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TXIQ_ROOT)/flow/post_global_route.tcl
 export PRE_DETAIL_PLACE_TCL = $(TXIQ_ROOT)/flow/tie_padding.tcl
 export PRE_CTS_TCL = $(TXIQ_ROOT)/flow/clock_roots.tcl
+
+# final report
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0

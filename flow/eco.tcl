@@ -64,7 +64,7 @@ proc shift_mean {block domain} {
 # clk_scan reaches every register through the four root muxes, and the domains' trees differ by up to 3 ns at ss,
 # so the scan ports' registers would be spread that far. Each domain but the slowest gets delay cells on its mux's
 # clk_scan input, which leaves the functional latency as it is. This is done on the routed trees, whose latency
-# is final.
+# is final; the few new nets beside the muxes stay without parasitics until the next extraction.
 set long_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
 set short_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set_case_analysis 1 [get_ports test_mode]
@@ -91,7 +91,6 @@ foreach domain {core tx orx ring} {
     $cell setLocation [lindex $location 0] [lindex $location 1]
     $cell setPlacementStatus PLACED
     incr added
-    estimate_parasitics -placement
   }
   puts [format "eco: %-4s shift-mode mean %.3f ns against %.3f ns, %d delay cells on clk_scan" $domain \
     [shift_mean $block $domain] $target $added]
@@ -144,8 +143,7 @@ puts "eco: [llength $moved] new or resized cells, [dict size $touched] nets rero
 
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 check_antennas
 
 filler_placement $::env(FILL_CELLS)

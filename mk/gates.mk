@@ -1,5 +1,5 @@
-ODB ?= build/flow/results/sky130hd/txiq/base/6_final.odb
-CHAINS ?= build/flow/scan_chains.txt
+ODB ?= $(RESULTS)/6_final.odb
+CHAINS ?= $(WORK_HOME)/scan_chains.txt
 GATES = build/gates
 GATE_PYTHON = python3
 

@@ -1,4 +1,4 @@
-include = "signoff/txiq.limits.toml"
+include = ["signoff/txiq.limits.toml", "signoff/txiq_crossings.toml"]
 design = "design.json"
 patience = 4
 
@@ -48,10 +48,35 @@ reason = "outside pins, asynchronous by the specification"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit meets; the SDC's 0.75 ns holds
 # those pins instead.
 [[timing.macro_pin]]
 name = ["u_*_ram*/u_macro/addr0*", "u_*_ram*/u_macro/addr1*", "u_*_ram*/u_macro/wmask0*"]
 reason = "the macros' 0.04 ns input slew limit is below what any sky130_fd_sc_hd driver gives over the pin wire"
+
+[[coverage.exclude]]
+module = "txiq_aligner"
+text = ["txiq_aligner.sv:409"]
+reason = "state_q is only ever given the seven named states, so the default item of the state case is unreachable"
+
+[[coverage.exclude]]
+module = "txiq_aligner"
+text = ["best_q[20] ? 16'hffff"]
+reason = "a correlation term has |Re| + |Im| of at most 4096 and a lag sums 128 terms, so the measure stays below 2^20 and bit 20 of the best measure is never set"
+
+[[coverage.exclude]]
+module = "txiq_sequencer"
+text = ["txiq_sequencer.sv:284"]
+reason = "state_q is only ever given the five named states, so the default item of the state case is unreachable"
+
+[[coverage.exclude]]
+module = "txiq_estimator"
+text = ["B_Y_PREVIOUS: begin"]
+reason = "at IMAGE_TAPS = 1 the issue table built at elaboration has no issue that takes y[n-1] as its B operand"
+
+[[coverage.exclude]]
+module = "txiq_estimator"
+text = ["forward_b ? result_re : p_re_q", "forward_b ? result_im : p_im_q", "forward_b ? result_re : e_re_q", "forward_b ? result_im : e_im_q"]
+reason = "the issue table takes p and e as B operand only in the M and weight steps, which are issued well after the last accumulation into them, so the last stage never forwards to the B operand"
