@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Slack is setup at ss with placement parasitics and ideal clocks
-(``make placed-timing``), in ns; hold, overflow and DRC are given once the stages that produce them have run.
+Each row is a flow run that decided something. Slack is setup at ss in ns: with placement parasitics and ideal
+clocks (``make placed-timing``) up to run E, and from sign-off's extraction with the built trees for run F. Hold
+is the worst at ff once the trees exist; overflow and DRC are given once the stages that produce them have run.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +49,13 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,471 x 1,765
      - r02
+   * - F
+     - GDS
+     - +0.49
+     - +2.67
+     - 0
+     - +0.008
+     - 0
+     - 0 router markers, 1 antenna net
+     - 2,471 x 1,765
+     - r04, r05

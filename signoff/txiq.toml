@@ -58,18 +58,8 @@ reason = "the macros' 0.04 ns input slew limit is below what any sky130_fd_sc_hd
 
 [[coverage.exclude]]
 module = "txiq_aligner"
-text = ["txiq_aligner.sv:409"]
-reason = "state_q is only ever given the seven named states, so the default item of the state case is unreachable"
-
-[[coverage.exclude]]
-module = "txiq_aligner"
 text = ["best_q[20] ? 16'hffff"]
 reason = "a correlation term has |Re| + |Im| of at most 4096 and a lag sums 128 terms, so the measure stays below 2^20 and bit 20 of the best measure is never set"
-
-[[coverage.exclude]]
-module = "txiq_sequencer"
-text = ["txiq_sequencer.sv:284"]
-reason = "state_q is only ever given the five named states, so the default item of the state case is unreachable"
 
 [[coverage.exclude]]
 module = "txiq_estimator"

@@ -6,40 +6,66 @@ small-cell radio. Each chain's lane adds an image FIR on the input's conjugate a
 at 79 MHz measure the residual impairments of each chain through one shared observation receiver and send
 new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd, with six SRAM macros.
 
-![placed layout, run E: the six SRAMs in two rows under the power grid](doc/images/placed.png)
+![routed layout, run F: the six SRAMs in two rows, the lanes west and the estimator east in the middle band](doc/images/routed.png)
 
 ## Status
 
-Figures below come from the runs named in `runs/`, on the commit given in each row. Figures through the SRAMs
-rest on their typical-only Liberty and are estimates.
+The design is not signed off. Run F is the first pass to GDS: commit 47061ca's RTL and flow, routed and
+streamed, then judged by one whole `signoff run` in both modes at ss, tt and ff in 49 minutes (runs/r05_first_pass.rst).
+Its verdict was SIGNOFF FAIL: besides the open items below, stale pending rows failed, and they are now removed.
+Figures come from the runs named in `runs/`. Figures through the SRAMs rest on their typical-only Liberty and
+are estimates.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Cells, IMAGE_TAPS = 1 | about 37,000 | 88,272 after synthesis (open: 2.4 times the plan) | runs/r01_trial_synthesis.rst, 5a93c2c |
-| Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 6c0be75 |
-| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,905 core cycles | bench run stop_restart, 8446dc9 |
-| Top-level bench at RTL | every run passes | all 12 runs pass; the clk_scan item is open (no run toggles it) | `make bench`, 8446dc9 |
-| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | +0.784 ns after detailed placement | runs/r02_placed_timing.rst (run E), 0c38af4 |
-| Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | +3.288 / +7.524 ns | runs/r02_placed_timing.rst (run E), 0c38af4 |
-| `signoff --early` on the placed database | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | run E's 3_place.odb, 0c38af4; `make early` in CI |
-| Skew / insertion delay | 0.6 ns / 3.5 ns | not run (no clock tree yet) | |
-| Recovery, removal, gating | met at ss and ff | not run | |
-| Idle standard-cell power | at most 15% of full load | not run | |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Cells, IMAGE_TAPS = 1 | about 37,000 | 88,272 after synthesis, 97,553 routed (open: 2.4 times the plan) | runs/r01_trial_synthesis.rst, run F, 47061ca |
+| Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 8446dc9 |
+| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass at RTL, 5 transfers in 45,905 core cycles; fails in gate simulation from random starts, a bench fault (open) | bench run stop_restart, 8446dc9; signoff gatesim, run F |
+| Setup at ss, func | no negative slack | clk_core +0.486, clk_tx +2.668, clk_orx +5.919, clk_ring +51.93 ns | run F, signoff slack |
+| Hold at ff, func | no negative slack | clk_core +0.008, clk_tx +0.083, clk_orx +0.136, clk_ring +0.186 ns | run F, signoff slack |
+| Hold, shift mode | no negative slack | -0.81 ns at `scan_out[8]`, -0.24 ns at `scan_in[5]` (open) | run F, signoff slack |
+| Recovery, removal, clock gating | met at ss and ff | recovery +6.95 ns at ss, removal +0.064 ns at ff; gating met | run F, signoff slack |
+| Skew in a domain, ss | at most 0.6 ns | clk_core 0.70, clk_tx 0.67, clk_orx 0.26, clk_ring 0.04 ns; shift 3.07 ns (open) | `make clock-skew`, run F, extracted |
+| Insertion delay, ss | at most 3.5 ns | clk_core 4.91, clk_tx 4.15, clk_orx 3.51, clk_ring 2.08 ns (open); all within both limits at ff | `make clock-skew`, run F, extracted |
+| Port registers near the mean arrival | signoff clocks check | met in func; shift 2.34 ns against 1.2 (open) | run F, signoff clocks |
+| Clock-pin slew at tt | at most 150 ps | 243 ps on 97 of 4,498 pins (open) | run F, signoff clocks |
+| Utilization | 46% at the start | 46.6% at the floorplan, 49.1% routed | `make utilization`, run F |
+| Routing, met1 to met4 | no overflow, no DRC marker | no overflow; router check clean | run F, signoff routing |
+| Antennas | none | 1 net (`u_obs_ram0` addr1[2], met4) (open) | run F, signoff antenna |
+| DRC (kit's KLayout deck), LVS | clean | both clean; the SRAMs are black boxes to both, density was not checked | run F, signoff drc, lvs |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | slew over 0.75 ns on 252 pins at ss, worst 2.78 ns in the reciprocal (open); capacitance and fanout met | run F, signoff electrical |
+| Scan shift, nine chains | every chain shifts | pass: 4,498 registers, 267 x4, 1,003/1,004/1,003, 114, 306 | `make scan-shift`, run F |
+| Four-state reset | no unknown control output | pass | `make four-state`, run F |
+| Idle standard-cell power | at most 15% of full load | not judged: the bench's idle window has the estimator busy (open) | `make idle-power` |
+| Static IR drop | at most 3% per rail | not run: the power workload was misnamed in the configuration (open) | |
+| Coverage | 90% of lines and branches | met | run F, signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 | 18 of 30 (open) | run F, signoff mutants |
 
-The design is not signed off. Every open item, with its figure and cause, is in `signoff/pending`.
+The whole list of open items, with figures and causes, is `signoff/pending`.
 
-Closed: the specification, interface and review table; the reference model (29 checks and 31 tests pass); the
-full RTL at its planned structure; unit benches bit exact against the model; all twelve runs of the top-level
-bench (workload, idle, stop and restart, resets, reset and configuration offsets, lost clock, configuration
-while stopped, capture edges, convergence, saturation, silent chain); the
-constraints for both modes; the flow through detailed placement with a designed floorplan, power grid and nine
-scan chains, meeting setup at ss with ideal clocks (run E); the floorplan and scan check with its failing case.
+Closed: the specification, interface and review table; the reference model; the full RTL; unit benches bit exact
+against the model; all twelve runs of the top-level bench at RTL; constraints for both modes; the flow from
+synthesis to GDS with a designed floorplan, power grid, nine scan chains, designed clock roots (pin buffers,
+root gate at the centre of its sinks, mux beside it) and a trimmed control island; routing on met1 to met4 with
+no overflow and a clean router check; the crossings, with a scheme and reason for each; the project's scan
+shift, four-state reset, skew and insertion, and utilization scripts, each seen to fail on a bad input.
 
-Open: the cell count (88,272 against about 37,000: Kogge-Stone adders are needed for timing at ss); a bench run on clk_scan; clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
-project's scan shift, skew and insertion, four-state reset and idle-power scripts. The locked limits plan 74,000
-cells where the specification gives about 37,000; this is listed as `lock-cells`.
+Open:
+- Gate-level simulation fails from random starts on both netlists while the equivalence proof passes. The cause
+  is in the testbench: it takes the coefficient sender's shadow, which has no reset by the specification, as zero
+  and records its power-up contents as a coefficient set. A bench change that reads the shadow once after
+  power-on passed all 60 starts on the RTL and on both netlists in a trial; it is not on main yet.
+- The cell count. A lane with carry-save products and the platform's adder map with `-noabc` brought a trial to
+  49,950 cells with setup at ss within 5% after placement; that change is not on main yet.
+- Insertion delay on clk_core, clk_tx and clk_orx, and skew on clk_core and clk_tx, at ss (three attempts in runs/r04_clock_trees.rst: stock tree, designed roots, island trim and larger leaf clusters).
+- Shift-mode common latency and hold. The ECO round (`make eco`, `flow/eco.tcl`) pads each domain's clk_scan
+  input and was tried on run F: the padding and repair ran, its detailed route stopped on DRT-1010. The final
+  stage does not read it.
+- Mutants (18 of 30), the `rtl` check (210 registers of the estimator's queue are matched under other names after
+  synthesis), one antenna net, power and IR drop, the idle-power ratio, and the clock slew at tt.
+- RTL freeze is not declared: the cell-count change is an RTL change.
+
+The locked limits plan 74,000 cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
 ## Layout of the repository
 
@@ -48,10 +74,11 @@ cells where the specification gives about 37,000; this is listed as `lock-cells`
 | `rtl/` | SystemVerilog, one module per file; `txiq.sv` is the top |
 | `tb/` | self-checking top-level testbench (Verilator), written from the specification |
 | `model/` | Python reference model: lanes, capture words, aligner, estimator, loopback |
-| `tests/` | model tests, unit benches, test inputs (`tests/cases/`) |
+| `tests/` | model tests, unit benches, gate-level and power harnesses, test inputs (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks and floorplan scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, floorplan, clock-root and ECO scripts |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, skew, utilization, idle power |
+| `signoff/` | sign-off configuration, crossings, locked limits and the pending list |
 | `doc/` | specification, interface, estimator chapter, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -63,15 +90,16 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, the sky
 
 ## Building
 
-`make` with no target builds every stage to the final layout. The stages are `make synth`, `floorplan`,
-`global_place`, `place`, `cts`, `route` and `final`, each restartable from the stage whose inputs changed.
-`make model` runs the model's checks, `make bench` the sign-off bench check, and `make signoff` the whole
-sign-off.
+`make` with no target builds every stage to the final layout and its GDS. The stages are `make synth`,
+`floorplan`, `global_place`, `place`, `cts`, `route` and `final`, each restartable from the stage whose inputs
+changed; `make eco` runs the ECO round on the routed database. `make signoff` rebuilds what is missing, runs the
+whole sign-off and then the project's own checks (`scan-shift`, `four-state`, `clock-skew`, `utilization`,
+`idle-power` and their failing cases).
 
 The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --only lock,design,bench`, the flow
-through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and
-scan check with its failing case.
+It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --only lock,design,bench,coverage`,
+the flow through global placement with its checks, `signoff run --early` on the placed database, and the
+floorplan and scan check with its failing case.
