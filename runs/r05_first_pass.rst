@@ -72,8 +72,10 @@ here, and those rows are gone.
      - open
      - one net, ``u_obs_ram0`` addr1[2] on met4
    * - power, ir
-     - error
-     - the workload was named ``test=workload``, not the run's name
+     - error, then pass
+     - the workload was named ``test=workload``, not the run's name; rerun alone with the name corrected
+       (``--only power,ir``): 75.6 mW at tt on the workload (31.3 mW of it in the SRAMs, an estimate), 100% of
+       pins annotated, static drop 0.24% on VPWR and VGND fed over the grid's 256 met5 pin shapes
    * - slack
      - open
      - 36 of 42 items pass; hold in shift mode misses at ``scan_out[8]`` (-0.81 ns at ss) and ``scan_in[5]``

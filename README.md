@@ -37,7 +37,8 @@ are estimates.
 | Scan shift, nine chains | every chain shifts | pass: 4,498 registers, 267 x4, 1,003/1,004/1,003, 114, 306 | `make scan-shift`, run F |
 | Four-state reset | no unknown control output | pass | `make four-state`, run F |
 | Idle standard-cell power | at most 15% of full load | not judged: the bench's idle window has the estimator busy (open) | `make idle-power` |
-| Static IR drop | at most 3% per rail | not run: the power workload was misnamed in the configuration (open) | |
+| Power, workload at tt | measured | 75.6 mW, of which 31.3 mW in the SRAMs (estimate) | run F, signoff power |
+| Static IR drop | at most 3% per rail | VPWR 0.24%, VGND 0.24%, fed over the 256 met5 pin shapes of the grid | run F, signoff ir |
 | Coverage | 90% of lines and branches | met | run F, signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 | 18 of 30 (open) | run F, signoff mutants |
 
@@ -62,7 +63,7 @@ Open:
   input and was tried on run F: the padding and repair ran, its detailed route stopped on DRT-1010. The final
   stage does not read it.
 - Mutants (18 of 30), the `rtl` check (210 registers of the estimator's queue are matched under other names after
-  synthesis), one antenna net, power and IR drop, the idle-power ratio, and the clock slew at tt.
+  synthesis), one antenna net, slew on 252 pins, the idle-power ratio, and the clock slew at tt.
 - RTL freeze is not declared: the cell-count change is an RTL change.
 
 The locked limits plan 74,000 cells where the specification gives about 37,000; this is listed as `lock-cells`.
