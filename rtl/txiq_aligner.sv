@@ -126,17 +126,23 @@ module txiq_aligner (
   logic signed [11:0] obs_re;
   logic signed [11:0] obs_im;
   logic               use_term;
-  logic signed [13:0] term_c_re;
-  logic signed [13:0] term_c_im;
-  logic signed [13:0] term_e_re;
-  logic signed [13:0] term_e_im;
+  logic               ref_re_negative;
+  logic               ref_im_negative;
+  logic signed [20:0] term_c_re [2];
+  logic signed [20:0] term_c_im [2];
+  logic signed [20:0] term_e_re [2];
+  logic signed [20:0] term_e_im [2];
+  logic [20:0]        ones_re;
+  logic [20:0]        ones_im;
   logic signed [20:0] c_re_q;
   logic signed [20:0] c_im_q;
   logic signed [20:0] e_re_q;
   logic signed [20:0] e_im_q;
 
-  function automatic logic signed [13:0] signed_by(input logic signed [11:0] value, input logic negative);
-    return negative ? -14'(value) : 14'(value);
+  // -x is taken as ~x + 1, with the ones of every term added in one more operand, so each sum is a single
+  // multi-operand add into the accumulator
+  function automatic logic signed [20:0] inverted_by(input logic signed [11:0] value, input logic negative);
+    return 21'(value) ^ {21{negative}};
   endfunction
 
   assign ref_re    = align_ref_word[23:12];
@@ -145,10 +151,20 @@ module txiq_aligner (
   assign obs_im    = align_obs_word[11:0];
   assign use_term  = arrive_valid_q & arrive_inside_q & align_ref_word[24] & align_obs_word[24] &
                      (align_ref_word[27:25] == tag_q) & (align_obs_word[27:25] == tag_q);
-  assign term_c_re = signed_by(obs_re, ref_re[11]) + signed_by(obs_im, ref_im[11]);
-  assign term_c_im = signed_by(obs_im, ref_re[11]) - signed_by(obs_re, ref_im[11]);
-  assign term_e_re = signed_by(ref_re, ref_re[11]) + signed_by(ref_im, ref_im[11]);
-  assign term_e_im = signed_by(ref_im, ref_re[11]) - signed_by(ref_re, ref_im[11]);
+  assign ref_re_negative = ref_re[11];
+  assign ref_im_negative = ref_im[11];
+
+  assign term_c_re[0] = inverted_by(obs_re, ref_re_negative);
+  assign term_c_re[1] = inverted_by(obs_im, ref_im_negative);
+  assign term_c_im[0] = inverted_by(obs_im, ref_re_negative);
+  assign term_c_im[1] = inverted_by(obs_re, ~ref_im_negative);
+  assign term_e_re[0] = inverted_by(ref_re, ref_re_negative);
+  assign term_e_re[1] = inverted_by(ref_im, ref_im_negative);
+  assign term_e_im[0] = inverted_by(ref_im, ref_re_negative);
+  assign term_e_im[1] = inverted_by(ref_re, ~ref_im_negative);
+
+  assign ones_re = 21'(ref_re_negative) + 21'(ref_im_negative);
+  assign ones_im = 21'(ref_re_negative) + {20'd0, ~ref_im_negative};
 
   // magnitude of the finished sum, then the comparison with the best so far
   logic [20:0] measure_q;
@@ -269,11 +285,16 @@ module txiq_aligner (
       c_im_q <= '0;
       e_re_q <= '0;
       e_im_q <= '0;
-    end else if (arrive_valid_q) begin
-      c_re_q <= (arrive_first_q ? 21'sd0 : c_re_q) + (use_term ? 21'(term_c_re) : 21'sd0);
-      c_im_q <= (arrive_first_q ? 21'sd0 : c_im_q) + (use_term ? 21'(term_c_im) : 21'sd0);
-      e_re_q <= (arrive_first_q ? 21'sd0 : e_re_q) + (use_term ? 21'(term_e_re) : 21'sd0);
-      e_im_q <= (arrive_first_q ? 21'sd0 : e_im_q) + (use_term ? 21'(term_e_im) : 21'sd0);
+    end else if (arrive_valid_q && use_term) begin
+      c_re_q <= (arrive_first_q ? 21'sd0 : c_re_q) + term_c_re[0] + term_c_re[1] + signed'(ones_re);
+      c_im_q <= (arrive_first_q ? 21'sd0 : c_im_q) + term_c_im[0] + term_c_im[1] + signed'(ones_im);
+      e_re_q <= (arrive_first_q ? 21'sd0 : e_re_q) + term_e_re[0] + term_e_re[1] + signed'(ones_re);
+      e_im_q <= (arrive_first_q ? 21'sd0 : e_im_q) + term_e_im[0] + term_e_im[1] + signed'(ones_im);
+    end else if (arrive_valid_q && arrive_first_q) begin
+      c_re_q <= '0;
+      c_im_q <= '0;
+      e_re_q <= '0;
+      e_im_q <= '0;
     end else if (state_q == NORMALISE && pipeline_empty && wide) begin
       c_re_q <= c_re_q >>> 1;
       c_im_q <= c_im_q >>> 1;
