@@ -32,10 +32,10 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# Kogge-Stone adders in place of the platform's full-adder chains: with the adder map the lanes missed setup at
-# ss by 6.6 ns and the estimator by 11 ns after placement (runs/r01_trial_synthesis.rst)
+# The platform's adder map turns the carry-save rows of the multipliers into fa and ha cells. With -noabc the
+# carry-propagate adders stay Kogge-Stone trees. With ABC in the coarse synthesis the same map had left ripple
+# chains in them, which missed setup at ss by 11 ns (run record "Cell count and adder mapping").
 export ABC_AREA = 1
-export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12658
 
