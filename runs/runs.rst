@@ -48,3 +48,43 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,471 x 1,765
      - r02
+   * - F
+     - detailed placement
+     - -1.44
+     - -1.10
+     - -36.75
+     - not read
+     - not run
+     - not run
+     - 2,414 x 1,724
+     - r03
+   * - G
+     - detailed placement
+     - -0.75
+     - +4.16
+     - -24.25
+     - not read
+     - not run
+     - not run
+     - 2,412 x 1,724
+     - r03
+   * - H
+     - detailed placement
+     - -0.52
+     - +5.72
+     - -2.28
+     - not read
+     - not run
+     - not run
+     - 2,454 x 1,754
+     - r03
+   * - I
+     - detailed placement
+     - -0.66
+     - +3.74
+     - -12.25
+     - not read
+     - not run
+     - not run
+     - 2,407 x 1,722
+     - r03

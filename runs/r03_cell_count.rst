@@ -1,0 +1,161 @@
+Cell count and adder mapping
+============================
+
+At commit 26477b8 the design synthesized to 88,967 cells at one tap, of which 45,772 were in the four lanes and
+29,321 in the estimator. Every adder, the adders inside the multipliers included, was a Kogge-Stone tree, and
+ABC's area script maps the exclusive-ors of those trees and of the carry-save rows to nand2 gates (5,693 nand2 of
+a lane's 11,443 cells). Runs F to I measured the ways out, each with the flow's ``synth`` at the settings of
+``flow/config.mk`` and the placement of ``make global_place place`` with ``TXIQ_CI=1``, read with ``make
+placed-timing`` (ss, placement parasitics, ideal clocks). The last column is after repair of slew and capacitance
+and detailed placement, before any timing repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 8 9 8 9 13 12
+
+   * - Run
+     - RTL and adders
+     - Cells
+     - Lane
+     - Estimator
+     - Aligner
+     - Cell area (mm2)
+     - WNS clk_core / clk_tx, global placement (ns)
+     - WNS clk_core / clk_tx, placed (ns)
+   * - D, E
+     - Kogge-Stone (``-noabc``, no adder map), cells at 26477b8
+     - 88,967
+     - 11,443
+     - 29,321
+     - 6,873
+     - 0.486
+     - -2.03 / +2.86 (run D)
+     - +0.78 / +3.29 (run E)
+   * - F
+     - 26477b8, platform adder map with ``-noabc``
+     - 52,026
+     - 4,368
+     - 21,571
+     - 5,952
+     - 0.395
+     - -5.77 / -3.14
+     - -1.44 / -1.10
+   * - G
+     - Booth carry-save lanes, adder map
+     - 54,012
+     - 4,878
+     - 21,502
+     - 5,861
+     - 0.391
+     - -3.68 / +0.27
+     - -0.75 / +4.16
+   * - H
+     - array carry-save lanes, Kogge-Stone
+     - 82,646
+     - 9,848
+     - 29,289
+     - 6,950
+     - 0.458
+     - -3.93 / +4.02
+     - -0.52 / +5.72
+   * - I
+     - array carry-save lanes, aligner sums, reciprocal alignment, adder map
+     - 49,927
+     - 4,011
+     - 21,461
+     - 5,289
+     - 0.384
+     - -6.88 / +0.08
+     - -0.66 / +3.74
+
+The committed RTL (run I without the reciprocal change) synthesizes to 49,950 cells: 4,011 per lane, 21,483 in the
+estimator and 5,289 in the aligner, with 0.384 mm2 of cells. Cells are the totals of Yosys's design hierarchy,
+buffers and ties included, and a unit's count includes its submodules. Cell area excludes the macros. The timing
+of runs D and E is from the earlier records, on earlier commits and with timing-driven global placement. Without
+that and before repair, the global placement figures of runs F to I are set by unbuffered nets of high fanout
+(slews of 1.4 to 2.4 ns on the worst clk_core path of run I), so the placed figures are the ones to compare. Every
+unit bench (``make unit``) and the model (``make model``) pass on run I's RTL and on the committed RTL, and run
+G's lane passed the lane bench at one and two taps.
+
+Adder map
+---------
+
+Run C of the trial synthesis had the adder map with ABC in the coarse synthesis, and its adders came out as ripple
+chains of fa and ha cells. With ``-noabc`` the same map turns the XOR3 and majority pairs of the carry-save rows
+into fa and ha cells while the carry-propagate adders stay Kogge-Stone trees. The worst path of run F's lane,
+synthesized on its own, has 7 fa stages, an ha cell and a carry tree of 7 gates, 13.5 ns against 15.5 ns. The map
+alone removes 37,000 cells.
+
+Lanes
+-----
+
+The lanes' products were written with ``*``. A lane now forms every partial product of the image sum as a signed
+(Baugh-Wooley) array, reduces them with the rounding constant in one carry-save tree of 7 fa levels, and registers
+the sum and carry words. The image-sum stage makes the one carry-propagate add, so the latency stays at four
+edges. After placement, run F's lanes missed clk_tx by 1.10 ns at their product registers, and run I's lanes meet
+it with 3.74 ns to spare. A Booth version built on ``txiq_multiplier`` (run G) took more cells: each of its 16 x
+12 multipliers came out at 808 cells, with 64 fa and 38 ha cells and mostly nand2 for the rest. One lane
+synthesized on its own (ss, no wires):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Lane, adder map
+     - Taps
+     - Cells
+     - Slack (ns)
+   * - products with ``*``
+     - 1
+     - 4,277
+     - +1.96
+   * - Booth rows, carry-save register
+     - 1
+     - 4,819
+     - +5.98
+   * - array rows, carry-save register
+     - 1
+     - 4,002
+     - +5.19
+   * - products with ``*``
+     - 2
+     - 8,190
+     - +1.79
+   * - array rows, carry-save register
+     - 2
+     - 6,769
+     - +2.76
+
+With the aligner and reciprocal of 26477b8 (runs F and G), the worst clk_core paths after placement were the
+aligner's correlation sums (-1.44 and -0.75 ns: two negations, an add and the accumulate in one cycle) and the
+reciprocal's alignment of tau and q (-0.67 ns). The aligner now adds the inverted terms and their ones into the
+accumulator as one multi-operand add, which takes it off the list. Run I also shifted both alignments of the
+reciprocal while the exponents were compared. That gained 0.01 ns, so the reciprocal was left as it was, and the
+committed RTL differs from run I's in that unit alone.
+
+Other settings
+--------------
+
+``synth -booth`` in ``SYNTH_ARGS`` gives the same netlist, because hierarchical synthesis runs its first
+pass without ``SYNTH_ARGS`` and that pass has already turned the products into ``$macc`` cells. ABC's speed
+script (``ABC_AREA = 0``) gave 2,920 cells for the array lane but left the aligner at -2.23 ns and the
+estimator at -0.65 ns at synthesis. Booth selects written as and-or terms, with no exclusive-or after the
+select, raised the estimator's 18 x 18 multiplier from 1,393 to 1,999 cells. An adder map with full adders
+only (half adders left to gates) gave 20,267 cells in the estimator and 7,011 in the aligner, with the
+estimator's synthesis slack 0.7 ns worse. ``SYNTH_WRAPPED_MULTIPLIERS`` was not tried.
+
+Open
+----
+
+Run I's worst clk_core slack after placement, -0.66 ns, is 5.2% of the period and so just outside the 5% that
+placement may leave. The worst paths are the reciprocal's alignment (exponent difference, shift, add and
+normalisation in one cycle) and the first stage of the multiply-accumulate unit (Booth select and 7 fa
+levels, -0.65 ns). Upsizing the fa cells of that stage to fa_2 gained 0.5 ns at synthesis, which timing
+repair can do. One fa level less needs the two products of each component in one tree with the Booth sign
+bits and constants folded into the rows (19 rows, 6 levels).
+
+The estimator, about 21,500 cells against 8,500 planned, is now most of the gap to the plan. Its four 18 x 18
+Booth multipliers take 1,393 cells each (121 fa and 71 ha found, 754 nand2), the reciprocal's two multipliers 905
+each, and the estimator's own logic 8,425, with 1,269 flip-flops (the state-word queue alone is 288) and a mux in
+front of each flip-flop with an enable, since the enable flip-flops have no scan form. Hold, clock trees and
+routing were not run for these variants, and the committed RTL was not placed itself.
