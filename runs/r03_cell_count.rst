@@ -67,15 +67,23 @@ and detailed placement, before any timing repair.
      - 0.384
      - -6.88 / +0.08
      - -0.66 / +3.74
+   * - J
+     - committed: run I with the reciprocal of 26477b8
+     - 49,950
+     - 4,011
+     - 21,483
+     - 5,289
+     - 0.384
+     - not read
+     - -0.56 / +3.72
 
-The committed RTL (run I without the reciprocal change) synthesizes to 49,950 cells: 4,011 per lane, 21,483 in the
-estimator and 5,289 in the aligner, with 0.384 mm2 of cells. Cells are the totals of Yosys's design hierarchy,
-buffers and ties included, and a unit's count includes its submodules. Cell area excludes the macros. The timing
-of runs D and E is from the earlier records, on earlier commits and with timing-driven global placement. Without
-that and before repair, the global placement figures of runs F to I are set by unbuffered nets of high fanout
-(slews of 1.4 to 2.4 ns on the worst clk_core path of run I), so the placed figures are the ones to compare. Every
-unit bench (``make unit``) and the model (``make model``) pass on run I's RTL and on the committed RTL, and run
-G's lane passed the lane bench at one and two taps.
+Run J is the committed RTL. Cells are the totals of Yosys's design hierarchy, buffers and ties included, and a
+unit's count includes its submodules. Cell area excludes the macros. The timing of runs D and E is from the
+earlier records, on earlier commits and with timing-driven global placement. Without that and before repair, the
+global placement figures of runs F to I are set by unbuffered nets of high fanout (slews of 1.4 to 2.4 ns on the
+worst clk_core path of run I), so the placed figures are the ones to compare. Every unit bench (``make unit``)
+and the model (``make model``) pass on the RTL of runs I and J, and run G's lane passed the lane bench at one and
+two taps.
 
 Adder map
 ---------
@@ -130,8 +138,7 @@ With the aligner and reciprocal of 26477b8 (runs F and G), the worst clk_core pa
 aligner's correlation sums (-1.44 and -0.75 ns: two negations, an add and the accumulate in one cycle) and the
 reciprocal's alignment of tau and q (-0.67 ns). The aligner now adds the inverted terms and their ones into the
 accumulator as one multi-operand add, which takes it off the list. Run I also shifted both alignments of the
-reciprocal while the exponents were compared. That gained 0.01 ns, so the reciprocal was left as it was, and the
-committed RTL differs from run I's in that unit alone.
+reciprocal while the exponents were compared. That gained 0.01 ns, so the reciprocal was left as it was (run J).
 
 Other settings
 --------------
@@ -147,15 +154,15 @@ estimator's synthesis slack 0.7 ns worse. ``SYNTH_WRAPPED_MULTIPLIERS`` was not 
 Open
 ----
 
-Run I's worst clk_core slack after placement, -0.66 ns, is 5.2% of the period and so just outside the 5% that
-placement may leave. The worst paths are the reciprocal's alignment (exponent difference, shift, add and
-normalisation in one cycle) and the first stage of the multiply-accumulate unit (Booth select and 7 fa
-levels, -0.65 ns). Upsizing the fa cells of that stage to fa_2 gained 0.5 ns at synthesis, which timing
-repair can do. One fa level less needs the two products of each component in one tree with the Booth sign
-bits and constants folded into the rows (19 rows, 6 levels).
+Run J's worst clk_core slack after placement, -0.56 ns, is 4.4% of the period, inside the 5% that placement may
+leave (run I, with the other reciprocal, had -0.66 ns). The worst paths are the reciprocal's alignment (exponent
+difference, shift, add and normalisation in one cycle) and the first stage of the multiply-accumulate unit (Booth
+select and 7 fa levels, -0.65 ns in run I). Upsizing the fa cells of that stage to fa_2 gained 0.5 ns at
+synthesis, which timing repair can do. One fa level less needs the two products of each component in one tree
+with the Booth sign bits and constants folded into the rows (19 rows, 6 levels).
 
 The estimator, about 21,500 cells against 8,500 planned, is now most of the gap to the plan. Its four 18 x 18
 Booth multipliers take 1,393 cells each (121 fa and 71 ha found, 754 nand2), the reciprocal's two multipliers 905
 each, and the estimator's own logic 8,425, with 1,269 flip-flops (the state-word queue alone is 288) and a mux in
 front of each flip-flop with an enable, since the enable flip-flops have no scan form. Hold, clock trees and
-routing were not run for these variants, and the committed RTL was not placed itself.
+routing were not run for these variants.

@@ -88,3 +88,13 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,407 x 1,722
      - r03
+   * - J
+     - detailed placement
+     - -0.56
+     - +3.72
+     - -9.09
+     - not read
+     - not run
+     - not run
+     - 2,407 x 1,722
+     - r03

@@ -19,7 +19,7 @@ rest on their typical-only Liberty and are estimates.
 | Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 6c0be75 |
 | Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,905 core cycles | bench run stop_restart, 8446dc9 |
 | Top-level bench at RTL | every run passes | all 12 runs pass; the clk_scan item is open (no run toggles it) | `make bench`, 8446dc9 |
-| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | -0.66 ns after detailed placement, without timing-driven global placement (open) | run record "Cell count and adder mapping", run I |
+| Placed setup WNS at ss, clk_core | no worse than -0.63 ns | -0.56 ns after detailed placement, without timing-driven global placement | run record "Cell count and adder mapping" (run J), 34f203b |
 | Placed setup WNS at ss, clk_tx / clk_orx | no worse than -0.81 ns | +3.288 / +7.524 ns | runs/r02_placed_timing.rst (run E), 0c38af4 |
 | `signoff --early` on the placed database | nothing failing | SIGNOFF PARTIAL: lock, constrained, sdc, exceptions, taps pass | run E's 3_place.odb, 0c38af4; `make early` in CI |
 | Skew / insertion delay | 0.6 ns / 3.5 ns | not run (no clock tree yet) | |
@@ -37,7 +37,7 @@ while stopped, capture edges, convergence, saturation, silent chain); the
 constraints for both modes; the flow through detailed placement with a designed floorplan, power grid and nine
 scan chains, meeting setup at ss with ideal clocks (run E); the floorplan and scan check with its failing case.
 
-Open: the cell count (49,950 against about 37,000, most of the difference in the estimator); placed clk_core slack with the full-adder mapping; a bench run on clk_scan; clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
+Open: the cell count (49,950 against about 37,000, most of the difference in the estimator); a bench run on clk_scan; clock trees, routing, GDS and the whole sign-off; coverage and mutants in CI; the
 project's scan shift, skew and insertion, four-state reset and idle-power scripts. The locked limits plan 74,000
 cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
