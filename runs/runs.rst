@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Slack is setup at ss with placement parasitics and ideal clocks
-(``make placed-timing``), in ns; hold, overflow and DRC are given once the stages that produce them have run.
+Each row is a flow run that decided something. Slack is setup at ss in ns: with placement parasitics and ideal
+clocks (``make placed-timing``) up to run E, and from sign-off's extraction with the built trees for run F. Hold
+is the worst at ff once the trees exist; overflow and DRC are given once the stages that produce them have run.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,16 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - 2,471 x 1,765
      - r02
    * - F
+     - GDS
+     - +0.49
+     - +2.67
+     - 0
+     - +0.008
+     - 0
+     - 0 router markers, 1 antenna net
+     - 2,471 x 1,765
+     - r04, r05
+   * - G
      - detailed placement
      - -1.44
      - -1.10
@@ -58,7 +69,7 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,414 x 1,724
      - r03
-   * - G
+   * - H
      - detailed placement
      - -0.75
      - +4.16
@@ -68,7 +79,7 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,412 x 1,724
      - r03
-   * - H
+   * - I
      - detailed placement
      - -0.52
      - +5.72
@@ -78,7 +89,7 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,454 x 1,754
      - r03
-   * - I
+   * - J
      - detailed placement
      - -0.66
      - +3.74
@@ -88,13 +99,23 @@ Each row is a flow run that decided something. Slack is setup at ss with placeme
      - not run
      - 2,407 x 1,722
      - r03
-   * - J
+   * - K
      - detailed placement
      - -0.56
      - +3.72
      - -9.09
      - not read
      - not run
+     - not run
+     - 2,407 x 1,722
+     - r03
+   * - L
+     - global route
+     - +0.00
+     - not read
+     - 0
+     - +0.057
+     - 0
      - not run
      - 2,407 x 1,722
      - r03
