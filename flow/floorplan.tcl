@@ -54,7 +54,7 @@ proc orient_for {master bus want} {
 }
 
 # macro rows
-set north_row {u_ref_ram0 dout1 S 0.8 u_ref_ram1 dout1 S 0.8 u_state_ram dout0 S 0.8}
+set north_row {u_ref_ram0 dout1 S 0.0 u_ref_ram1 dout1 S 0.0 u_state_ram dout0 S 0.8}
 set south_row {u_obs_ram0 dout1 N 0.8 u_obs_ram1 dout1 N 0.8 u_weight_ram dout0 N 0.0}
 
 foreach {row side} [list $north_row north $south_row south] {

@@ -59,3 +59,63 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 1 antenna net
      - 2,471 x 1,765
      - r04, r05
+   * - G
+     - detailed placement
+     - -1.44
+     - -1.10
+     - -36.75
+     - not read
+     - not run
+     - not run
+     - 2,414 x 1,724
+     - r03
+   * - H
+     - detailed placement
+     - -0.75
+     - +4.16
+     - -24.25
+     - not read
+     - not run
+     - not run
+     - 2,412 x 1,724
+     - r03
+   * - I
+     - detailed placement
+     - -0.52
+     - +5.72
+     - -2.28
+     - not read
+     - not run
+     - not run
+     - 2,454 x 1,754
+     - r03
+   * - J
+     - detailed placement
+     - -0.66
+     - +3.74
+     - -12.25
+     - not read
+     - not run
+     - not run
+     - 2,407 x 1,722
+     - r03
+   * - K
+     - detailed placement
+     - -0.56
+     - +3.72
+     - -9.09
+     - not read
+     - not run
+     - not run
+     - 2,407 x 1,722
+     - r03
+   * - L
+     - global route
+     - +0.00
+     - not read
+     - 0
+     - +0.057
+     - 0
+     - not run
+     - 2,407 x 1,722
+     - r03

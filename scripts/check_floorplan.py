@@ -12,7 +12,7 @@ EDGE_INSET = 70.0
 MACRO_GAP = 60.0
 MAX_HALO = 10.0
 MACRO_GRID = 6.9
-MACRO_GRID_OFFSET = {"u_weight_ram": 0.0}
+MACRO_GRID_OFFSET = {"u_weight_ram": 0.0, "u_ref_ram0": 0.0, "u_ref_ram1": 0.0}
 
 # west to east, with the face that each row turns its read or estimator port to
 MACRO_ROWS = {
