@@ -18,7 +18,7 @@ are estimates.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Cells, IMAGE_TAPS = 1 | about 37,000 | 88,272 after synthesis, 97,553 routed (open: 2.4 times the plan) | runs/r01_trial_synthesis.rst, run F, 47061ca |
+| Cells, IMAGE_TAPS = 1 | about 37,000 | 49,950 after synthesis on main's RTL (open: 1.35 times the plan, the estimator takes 21,500); run F's RTL: 88,272, 97,553 routed | runs/r03_cell_count.rst (run L), f9c08f1; run F, 47061ca |
 | Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 8446dc9 |
 | Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass at RTL, 5 transfers in 45,905 core cycles; fails in gate simulation from random starts, a bench fault (open) | bench run stop_restart, 8446dc9; signoff gatesim, run F |
 | Setup at ss, func | no negative slack | clk_core +0.486, clk_tx +2.668, clk_orx +5.919, clk_ring +51.93 ns | run F, signoff slack |
@@ -56,15 +56,17 @@ Open:
   is in the testbench: it takes the coefficient sender's shadow, which has no reset by the specification, as zero
   and records its power-up contents as a coefficient set. A bench change that reads the shadow once after
   power-on passed all 60 starts on the RTL and on both netlists in a trial; it is not on main yet.
-- The cell count. A lane with carry-save products and the platform's adder map with `-noabc` brought a trial to
-  49,950 cells with setup at ss within 5% after placement; that change is not on main yet.
+- The cell count: 49,950 on main's RTL (carry-save lanes, single-add aligner sums, the adder map under `-noabc`),
+  1.35 times the plan; the rest of the gap is the estimator. Run L took this RTL through global routing with no
+  overflow and setup met at ss after repair; its detailed routing and sign-off have not run, so every layout
+  figure above is still run F's, on the RTL before this change.
 - Insertion delay on clk_core, clk_tx and clk_orx, and skew on clk_core and clk_tx, at ss (three attempts in runs/r04_clock_trees.rst: stock tree, designed roots, island trim and larger leaf clusters).
 - Shift-mode common latency and hold. The ECO round (`make eco`, `flow/eco.tcl`) pads each domain's clk_scan
   input and was tried on run F: the padding and repair ran, its detailed route stopped on DRT-1010. The final
   stage does not read it.
 - Mutants (18 of 30), the `rtl` check (210 registers of the estimator's queue are matched under other names after
   synthesis), one antenna net, slew on 252 pins, the idle-power ratio, and the clock slew at tt.
-- RTL freeze is not declared: the cell-count change is an RTL change.
+- RTL freeze is not declared: the layout and sign-off have to be repeated on the RTL with the cell-count change.
 
 The locked limits plan 74,000 cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
