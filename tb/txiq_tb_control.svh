@@ -277,7 +277,7 @@
     acked_since_reset = count;
     if (tuple_any && s == last_tuple && c == last_tuple_chain) return;
     // the LAST words survive a reset of clk_core, and they are no new set
-    if (!tuple_any && count == 0 && ((s == '0 && c == 0) || (s == tuple_before_reset && c == chain_before_reset)))
+    if (!tuple_any && count == 0 && s == tuple_before_reset && c == chain_before_reset)
       return;
     tuple_any = 1;
     last_tuple = s;
@@ -335,6 +335,31 @@
     end else begin
       poll_force = 1;
     end
+  endtask
+
+  // the shadow has no reset, so after the first por_n its words are read once, before RUN is written, and a
+  // tuple equal to them at TRANSFERS 0 is no new set
+  task automatic shadow_baseline();
+    logic [23:0] v[8];
+    int sel[8];
+    bit ok;
+    sel[0] = ST_LAST_W0_RE;
+    sel[1] = ST_LAST_W0_IM;
+    sel[2] = ST_LAST_W1_RE;
+    sel[3] = ST_LAST_W1_IM;
+    sel[4] = ST_LAST_LEAKAGE;
+    sel[5] = ST_TRANSFERS;
+    ok = 0;
+    for (int attempt = 0; attempt < 4 && !ok; attempt++) status_fetch_quick(6, sel, v, ok);
+    if (!ok) status_fetch_batch(6, sel, v, ok);
+    if (!ok) fail("the coefficient shadow could not be read after por_n");
+    tuple_before_reset.w0_re = v[0][15:0];
+    tuple_before_reset.w0_im = v[1][15:0];
+    tuple_before_reset.w1_re = v[2][15:0];
+    tuple_before_reset.w1_im = v[3][15:0];
+    tuple_before_reset.leak_re = v[4][11:0];
+    tuple_before_reset.leak_im = v[4][23:12];
+    chain_before_reset = int'(v[5][17:16]);
   endtask
 
   initial begin

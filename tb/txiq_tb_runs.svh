@@ -121,7 +121,7 @@
     logic [2:0] lb_hold;
     longint tx_out_before;
     bit ok;
-    watchdog_ns = 4.0e5;
+    watchdog_ns = 4.5e5;
     start_estimation(4'hF);
     wait_lb_change(20000, ok);
     ring_write(REG_RUN, 24'h00000F);
@@ -955,6 +955,7 @@
     join_none
     power_on_reset(600.0);
     #(500.0);
+    shadow_baseline();
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
