@@ -54,8 +54,10 @@ shift, four-state reset, skew and insertion, and utilization scripts, each seen 
 Open:
 - Gate-level simulation fails from random starts on both netlists while the equivalence proof passes. The cause
   is in the testbench: it takes the coefficient sender's shadow, which has no reset by the specification, as zero
-  and records its power-up contents as a coefficient set. A bench change that reads the shadow once after
-  power-on passed all 60 starts on the RTL and on both netlists in a trial; it is not on main yet.
+  and records its power-up contents as a coefficient set. The bench now reads the shadow once after power-on
+  (commit 8fe3a0d): in a trial on run F's netlists all 60 starts passed on the RTL and on both netlists, and on
+  main's RTL six runs pass from a random start and from all ones. Gate simulation has not been repeated by
+  sign-off since.
 - The cell count: 49,950 on main's RTL (carry-save lanes, single-add aligner sums, the adder map under `-noabc`),
   1.35 times the plan; the rest of the gap is the estimator. Run L took this RTL through global routing with no
   overflow and setup met at ss after repair; its detailed routing and sign-off have not run, so every layout
