@@ -173,5 +173,6 @@ at 35 places along the north face of ``u_ref_ram0`` and ``u_ref_ram1`` (port 0 o
 with the top edge 0.8 um above a 6.9 um line, as in run F where the same faces had routed). With both top edges
 on the grid line, as the weight macro's already was, global routing had no overflow, and after its repair setup
 at ss met with +0.002 ns and hold with +0.057 ns (flow's two corners, global-route parasitics). Synthesis gave
-49,950 cells, the core is 2,407 x 1,722 um, and utilization after global routing is 49%. Detailed routing and
-sign-off have not run on it.
+49,950 cells, the core is 2,407 x 1,722 um, and utilization after global routing is 49%. Detailed routing went
+from 22,527 violations in its first iteration to none in its seventh, and its first two antenna rounds left 5 and
+then 3 nets; the later rounds, the final stage and sign-off have not run on it.

@@ -110,7 +110,7 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 2,407 x 1,722
      - r03
    * - L
-     - global route
+     - detailed route
      - +0.00
      - not read
      - 0
