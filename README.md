@@ -60,8 +60,9 @@ Open:
   sign-off since.
 - The cell count: 49,950 on main's RTL (carry-save lanes, single-add aligner sums, the adder map under `-noabc`),
   1.35 times the plan; the rest of the gap is the estimator. Run L took this RTL through global routing with no
-  overflow and setup met at ss after repair; its detailed routing and sign-off have not run, so every layout
-  figure above is still run F's, on the RTL before this change.
+  overflow and setup met at ss after repair, and through detailed routing to no violations; its antenna rounds,
+  final stage and sign-off have not run, so every layout figure above is still run F's, on the RTL before this
+  change.
 - Insertion delay on clk_core, clk_tx and clk_orx, and skew on clk_core and clk_tx, at ss (three attempts in runs/r04_clock_trees.rst: stock tree, designed roots, island trim and larger leaf clusters).
 - Shift-mode common latency and hold. The ECO round (`make eco`, `flow/eco.tcl`) pads each domain's clk_scan
   input and was tried on run F: the padding and repair ran, its detailed route stopped on DRT-1010. The final
