@@ -106,3 +106,68 @@ foreach domain {core tx orx} {
   }
 }
 estimate_parasitics -placement
+
+# common latency in shift mode
+# clk_scan reaches every register through the four root muxes, and the domains' trees below them differ by up to
+# 3 ns at ss, so the scan ports' registers would be spread that far. Each domain but the slowest gets delay cells on
+# its mux's clk_scan input, which leaves the functional latency as it is.
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc shift_mean {block domain} {
+  set mux [$block findInst u_${domain}_control/u_root_mux/u_cell]
+  return [mean_arrival [clock_sinks [[$mux findITerm X] getNet]]]
+}
+
+set long_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
+set short_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set_case_analysis 1 [get_ports test_mode]
+set means [dict create]
+foreach domain {core tx orx ring} {
+  dict set means $domain [shift_mean $block $domain]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach domain {core tx orx ring} {
+  set mux [$block findInst u_${domain}_control/u_root_mux/u_cell]
+  set added 0
+  while {[set gap [expr {$target - [shift_mean $block $domain]}]] > 0.12 && $added < 16} {
+    set master [expr {$gap > 1.0 ? $long_master : $short_master}]
+    set input [$mux findITerm A1]
+    set net [$input getNet]
+    set cell [odb::dbInst_create $block $master scan_pad_${domain}_$added]
+    set padded [odb::dbNet_create $block scan_pad_${domain}_${added}_net]
+    $padded setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $padded
+    $input disconnect
+    $input connect $padded
+    set location [$mux getLocation]
+    $cell setLocation [lindex $location 0] [lindex $location 1]
+    $cell setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "clock balance: %-4s shift-mode mean %.3f ns against %.3f ns, %d delay cells on clk_scan" $domain \
+    [shift_mean $block $domain] $target $added]
+}
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement

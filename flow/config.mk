@@ -32,6 +32,10 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Every unit keeps its module, so constants at a module's ports (the zero-padded multiplier operands) stay as
+# logic unless they are propagated across the hierarchy. Left in, they drove 20 loads from one xor2_1 tied to
+# a constant, which no timing path reaches and repair_design never sized (run L, slew up to 3.3 ns at ss).
+export SYNTH_OPT_HIER = 1
 # The platform's adder map turns the carry-save rows of the multipliers into fa and ha cells. With -noabc the
 # carry-propagate adders stay Kogge-Stone trees. With ABC in the coarse synthesis the same map had left ripple
 # chains in them, which missed setup at ss by 11 ns (run record "Cell count and adder mapping").

@@ -930,7 +930,8 @@ module txiq_estimator #(
   // M words in read order, clocked only while they enter or leave
   logic        fifo_shift;
   logic        fifo_clk;
-  logic [31:0] fifo_q [STATE_WORDS];
+  // packed, so that synthesis keeps one register per word instead of folding the list into a memory
+  logic [STATE_WORDS-1:0][31:0] fifo_q;
 
   assign fifo_shift = active_q & (((step_q >= 6'd2) & (step_q <= 6'(STATE_WORDS + 1))) |
                                   ((step_q >= 6'(UPDATE_FIRST + 2)) & (step_q <= 6'(UPDATE_FIRST + STATE_WORDS + 1))));
