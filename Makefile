@@ -76,7 +76,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 
 # ECO round on the router's 5_3_fillcell.odb, written as 5_4_eco.odb; the final stage does not read it yet
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_parasitics.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -164,8 +165,8 @@ signoff: final
 
 test: ci
 
-ci: model unit bench flow-ci early
-	@echo "ci: model, unit, bench, flow-ci and early finished"
-	@echo "5 passed, 0 failed"
+ci: model unit bench mutants flow-ci early
+	@echo "ci: model, unit, bench, mutants, flow-ci and early finished"
+	@echo "6 passed, 0 failed"
 include mk/gates.mk
 include mk/own.mk

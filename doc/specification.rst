@@ -400,3 +400,10 @@ Budgets
 
 The SRAMs have typical Liberty only, so every timing figure through them is an estimate and carries a 10%
 derate.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 1fa0a41, the last change that a sign-off report called for (the estimator's list of
+M words held as a packed array, for the register-name comparison with the netlist). A later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, and names it in its commit message.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a flow run that decided something. Slack is setup at ss in ns: with placement parasitics and ideal
-clocks (``make placed-timing``) up to run E, and from sign-off's extraction with the built trees for run F. Hold
+clocks (``make placed-timing``) up to run E, and from sign-off's extraction with the built trees for runs F and L. Hold
 is the worst at ff once the trees exist; overflow and DRC are given once the stages that produce them have run.
 
 .. list-table::
@@ -110,12 +110,12 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 2,407 x 1,722
      - r03
    * - L
-     - detailed route
-     - +0.00
-     - not read
+     - GDS
+     - +0.25
+     - +3.45
      - 0
-     - +0.057
+     - +0.009
      - 0
-     - not run
+     - 0 router markers, 0 antenna nets
      - 2,407 x 1,722
-     - r03
+     - r03, r06
