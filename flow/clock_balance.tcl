@@ -171,3 +171,55 @@ foreach domain {core tx orx ring} {
 }
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
+
+# leaf buffers beside their registers
+# Where macros stand between a branch point and its registers, the tree builder leaves the leaf buffer at the
+# branch point and the leaf net runs 700 um to its registers (run L: 268 ps of clock slew at tt on the ORX input
+# registers). Each leaf buffer that stands over 150 um from the centre of its registers is moved to that centre;
+# the placement step after this one legalizes it.
+set pulled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] ||
+      [[$driver getInst] getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact {CLK clk0 clk1} [[$iterm getMTerm] getName]] < 0 || [string match *dlclkp* [[$inst getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+  set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] bx by
+  if {abs($bx - $x) + abs($by - $y) > 150000} {
+    puts [format "clock balance: %s moved %.0f um to its %d registers" [$buffer getName] \
+      [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}] [llength $xs]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr pulled
+  }
+}
+puts "clock balance: $pulled leaf buffers moved"
+estimate_parasitics -placement
+
+source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
+estimate_parasitics -placement

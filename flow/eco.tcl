@@ -19,8 +19,43 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# slew and capacitance, then the last setup and hold misses
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# clock-pin slew, then the last setup and hold misses
+# repair_design is left out: on run L its wire buffers stopped the incremental global route with GRT-0029.
+set ::clock_split_prefix clkbuf_eco_split
+source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
+
+# drivers of wide nets whose routed slew is over the limit, upsized in their own family
+# Run M's state address bits (70 loads on a buf_4) reached 1.05 ns at ss against 0.75.
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 9} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || ![string is double $slew] || $slew < 0.6} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+    continue
+  }
+  foreach larger {16 12 8 6 4 2} {
+    if {$larger > $size && [get_lib_cells -quiet */${family}_$larger] ne ""} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${family}_$larger] 0]
+      puts [format "eco: %s %s to %s_%d for %.3f ns on %d loads" [$inst getName] $master $family $larger $slew \
+        [expr {[llength [$net getITerms]] - 1}]]
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: $upsized drivers upsized for slew"
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -65,7 +100,31 @@ puts "eco: [llength $moved] new or resized cells, [dict size $touched] nets rero
 
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin beside the patch. The nets of that cell lose their wires too and the
+# route is repeated, at most three times.
+set log $::env(LOG_DIR)/5_4_eco.log
+for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {incr attempt} {
+  set stuck ""
+  if {[file exists $log]} {
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+      regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line -> stuck
+    }
+    close $handle
+  }
+  if {$attempt > 3 || $stuck eq "" || [set inst [$block findInst $stuck]] eq "NULL"} {
+    error "eco: detailed route failed: $message"
+  }
+  puts "eco: detailed route stopped at $stuck, its nets are routed again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 check_antennas
 
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,100 @@
+Run M: the frozen RTL to GDS, and the ECO round
+===============================================
+
+Run M took the frozen RTL and the flow of commit 1fa0a41 from synthesis to GDS on 8 threads: synthesis in 3
+minutes, placement in 22, the tree and its repair in 7, global routing and repair in 16, detailed routing with
+antenna repair in 88 and the final report in 5. Three changes from run L went in, each from a run L report:
+constants propagated across the kept hierarchy (49,157 cells at synthesis against 49,950), the estimator's list
+of M words held as a packed array, and delay cells on the faster domains' clk_scan mux inputs after the tree:
+
+.. code-block:: text
+
+   clock balance: core shift-mode mean 6.360 ns against 6.360 ns, 0 delay cells on clk_scan
+   clock balance: tx   shift-mode mean 6.312 ns against 6.360 ns, 1 delay cells on clk_scan
+   clock balance: orx  shift-mode mean 6.324 ns against 6.360 ns, 3 delay cells on clk_scan
+   clock balance: ring shift-mode mean 6.292 ns against 6.360 ns, 5 delay cells on clk_scan
+
+Global routing had no overflow; repair after it left setup at -0.090 ns on one endpoint and hold at +0.061 ns.
+Detailed routing went from 22,364 violations to none, and five antenna rounds left one net.
+
+Sign-off
+--------
+
+``signoff run signoff/txiq.toml --record`` ran on run M's netlist, database and GDS with the configuration and
+bench of commit 2b46e16, on 8 cores, in 37 minutes. Its verdict was SIGNOFF FAIL: 23 checks passed, antenna
+failed and five checks were open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - rtl, equiv, gatesim
+     - pass
+     - 4,797 registers proved against the RTL, the packed list included; bench passes on both netlists
+   * - slack
+     - open
+     - func met at every corner; shift hold -0.022 ns at ff from scan_in[6] (run L: -0.474 ns at ss)
+   * - clocks
+     - open
+     - shift-mode port registers 0.27 ns from the mean at ss (run L: 2.14 ns, limit 1.2); clock-pin slew 259 ps at
+       tt on 105 of 4,797 pins (limit 150)
+   * - electrical
+     - open
+     - 80 pins over 0.75 ns at ss, worst 1.05 ns on the state SRAM's address bits (buf_4 with 70 loads); the
+       constant nets of run L are gone
+   * - antenna
+     - fail
+     - one net, ``u_obs_ram1`` addr1[7] on met4, ratio 21,164 against 13,233
+   * - bench, mutants
+     - open
+     - no run toggles clk_scan; 18 of 30 mutants caught
+   * - power, ir
+     - pass
+     - 66.3 mW at tt, 30.5 mW of it in the SRAMs (estimate); IR drop 0.21%
+
+Worst slack per clock in func mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Clock
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+   * - clk_core
+     - +0.194
+     - +0.036
+   * - clk_tx
+     - +3.033
+     - +0.056
+   * - clk_orx
+     - +6.082
+     - +0.103
+   * - clk_ring
+     - +51.78
+     - +0.192
+
+Die 2,413 x 1,741 um (4.20 mm2), core 2,404 x 1,719 um, 49.0% utilization, 54,706 placed cells.
+
+Clock-pin slew
+--------------
+
+The registers over 150 ps sit on leaf nets whose buffer the tree builder left at a branch point across the
+macros, up to 875 um from its registers (the ORX input registers at the south edge), on leaves of 30 registers
+spread along a row, and as single registers on branch nets. The tree step (``flow/clock_slew.tcl``) now moves
+such leaf buffers to their registers and splits any clock net whose worst register is over 0.22 ns at the slow
+corner: on run L's tree, with placement parasitics, the worst clock-pin slew at ss fell from 0.360 to 0.226 ns.
+Run M's tree was built before this step existed, so the ECO round applies the split on the routed database.
+
+ECO round
+---------
+
+``flow/eco.tcl`` reads the parasitics of a separate extraction session, splits the clock nets, upsizes the
+drivers of wide nets whose routed slew is over 0.6 ns at ss, repairs setup and hold, legalizes only new and
+resized cells, reroutes their nets, repairs antennas and routes in detail. Two earlier forms failed: with
+repair_design, its wire buffers stopped the incremental global route with GRT-0029 (on run L), and the router
+stopped with DRT-1231 on ``clkbuf_3_6__f_tx_clk_regs/X`` (on run M), whose net the split had touched. The round
+now reroutes the nets of a cell named in DRT-1231 and tries again.
