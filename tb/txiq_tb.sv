@@ -130,6 +130,8 @@ module txiq_tb;
   bit tx_short = 0;
   bit orx_short = 0;
   real short_pulse_ns = 0.4;
+  real scan_half = 20.0;
+  bit scan_run = 0;
   bit setup_done = 0;
   longint core_cycles = 0;
   longint ring_cycle = 0;
@@ -212,6 +214,17 @@ module txiq_tb;
     end
   end
 
+  // clk_scan runs only in the capture-mode segment and stops low
+  initial begin
+    forever begin
+      wait (scan_run);
+      clk_scan = 1;
+      #(scan_half);
+      clk_scan = 0;
+      #(scan_half);
+    end
+  end
+
   always @(posedge clk_core) core_cycles++;
   always @(posedge clk_ring) ring_cycle++;
 
@@ -236,7 +249,7 @@ module txiq_tb;
   task automatic wait_core_cycles(input longint n);
     longint target;
     target = core_cycles + n;
-    while (core_cycles < target) #(core_half);
+    while (core_cycles < target) @(posedge clk_core);
   endtask
 
   // ring register model
@@ -405,6 +418,7 @@ module txiq_tb;
       end
       REG_TX_CONFIG: tx_config_written(now[3:0]);
       REG_RUN: begin
+        run_take_time = $realtime;
         run_recent[0] = run_recent[1];
         run_recent[1] = now[5:0];
       end
@@ -690,6 +704,7 @@ module txiq_tb;
   // transmit history, one entry per clk_tx edge
   logic [96:0] in_hist[HIST];
   logic [96:0] out_hist[HIST];
+  realtime tx_time[HIST];
   longint tx_edge = 0;
 
   function automatic int hist_index(longint e);
@@ -747,10 +762,14 @@ module txiq_tb;
     return 0;
   endfunction
 
+  // enable candidates: the one in force, then those still on their way
+  function automatic bit enable_try(int c, int k);
+    return (k == 0) ? en_cur[c] : en_pend[c][k-1];
+  endfunction
+
   // returns 0 when the sample needs a set not yet reported
   function automatic bit chain_step(int c, item_t it);
-    bit en_try[$];
-    int en_sel;
+    int tries;
     if (it.kind == ITEM_TX_RESET) begin
       cur_set[c] = '0;
       after_reset[c] = 1;
@@ -771,21 +790,20 @@ module txiq_tb;
       return 1;
     end
     checked[c]++;
-    en_try.push_back(en_cur[c]);
-    foreach (en_pend[c][k]) en_try.push_back(en_pend[c][k]);
-    for (int k = 0; k < en_try.size(); k++) begin
-      if (item_match(it, en_try[k], cur_set[c])) begin
-        if (en_try[k]) rails_hit[c] |= lane_rails(it.x, it.xp0, cur_set[c]);
+    tries = en_pend[c].size() + 1;
+    for (int k = 0; k < tries; k++) begin
+      if (item_match(it, enable_try(c, k), cur_set[c])) begin
+        if (enable_try(c, k)) rails_hit[c] |= lane_rails(it.x, it.xp0, cur_set[c]);
         if (k > 0) begin
-          en_cur[c] = en_try[k];
+          en_cur[c] = en_pend[c][k-1];
           for (int j = 0; j < k; j++) void'(en_pend[c].pop_front());
         end
         return 1;
       end
     end
     for (int j = 0; j < set_q[c].size(); j++) begin
-      for (int k = 0; k < en_try.size(); k++) begin
-        if (item_match(it, en_try[k], set_q[c][j].coef)) begin
+      for (int k = 0; k < tries; k++) begin
+        if (item_match(it, enable_try(c, k), set_q[c][j].coef)) begin
           for (int m = 0; m < j; m++) begin
             if (!set_q[c][m].optional_set && !after_reset[c])
               fail($sformatf("chain %0d skipped set %s at edge %0d", c, coef_text(set_q[c][m].coef),
@@ -794,7 +812,7 @@ module txiq_tb;
           cur_set[c] = set_q[c][j].coef;
           for (int m = 0; m <= j; m++) void'(set_q[c].pop_front());
           if (k > 0) begin
-            en_cur[c] = en_try[k];
+            en_cur[c] = en_pend[c][k-1];
             for (int m = 0; m < k; m++) void'(en_pend[c].pop_front());
           end
           after_reset[c] = 0;
@@ -973,14 +991,17 @@ module txiq_tb;
     feed_source(e, t, 0);
   endfunction
 
-  // transmit driver, sampler and checker; inputs move 1 ns after the edge so that the gated clocks inside the
-  // design never see the new value in the edge's own time step
+  // transmit driver, sampler and checker; outputs are sampled and inputs move at the falling edge, so that the
+  // gated clocks inside the design never see a new input in the rising edge's own time step
   longint tx_valid_outputs = 0;
 
   always @(posedge clk_tx) begin
     tx_edge++;
     in_hist[hist_index(tx_edge)] = {tx_in_valid, tx_in_data};
-    #1;
+    tx_time[hist_index(tx_edge)] = $realtime;
+  end
+
+  always @(negedge clk_tx) begin
     out_hist[hist_index(tx_edge)] = {tx_out_valid, tx_out_data};
     if (tx_out_valid) tx_valid_outputs++;
     if (stop_ack_tx === 1'b1) begin
@@ -994,10 +1015,13 @@ module txiq_tb;
       tx_in_valid = (real'($urandom % 10000) / 10000.0) >= tx_invalid_rate;
     else
       tx_in_valid = 1;
+    if (tx_edge + 1 >= burst_from && tx_edge + 1 < burst_to) tx_in_valid = 0;
   end
 
   // observation driver
   longint orx_edge = 0;
+  logic [24:0] orx_hist[HIST];
+  realtime orx_time[HIST];
 
   function automatic void loop_sample(int c, longint n, output real zr, output real zi);
     logic [96:0] o;
@@ -1014,11 +1038,15 @@ module txiq_tb;
   endfunction
 
   always @(posedge clk_orx) begin
+    orx_edge++;
+    orx_hist[hist_index(orx_edge)] = {orx_in_valid, orx_in_data};
+    orx_time[hist_index(orx_edge)] = $realtime;
+  end
+
+  always @(negedge clk_orx) begin
     real zr, zi, gr, gi, vr, vi, wr, wi;
     longint oi, oq;
     int c;
-    orx_edge++;
-    #1;
     c = int'(lb_select);
     loop_sample(c, tx_edge - loop_delay, zr, zi);
     gr = lb_phase ? -g_im : g_re;
@@ -1040,6 +1068,7 @@ module txiq_tb;
   end
 
   `include "txiq_tb_control.svh"
+  `include "txiq_tb_estimator.svh"
   `include "txiq_tb_runs.svh"
 
 endmodule

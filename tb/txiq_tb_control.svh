@@ -178,7 +178,7 @@
   // stop_ack stays low in reset
   initial begin
     forever begin
-      #20;
+      @(negedge clk_ring);
       for (int d = 0; d < 3; d++) begin
         if (por_n && domain_reset[d] && $realtime > reset_known_from[d] && stop_ack(d) === 1'b1)
           fail($sformatf("stop_ack of %s high while the domain is in reset", dom_name(d)));
@@ -305,29 +305,47 @@
         fail($sformatf("chain %0d set %s is far from the loop's %s (tolerance %0.0f, %0.1f)", c, coef_text(s),
                        coef_text(want), set_tol_w, set_tol_c));
     end
+    model_set_reported(c, s);
     chain_learn(c, entry);
   endfunction
 
   bit batch_active = 0;
 
+  // LAST_W1 reads 0 at one image tap, and the lanes would show any other value, so the regular poll skips the
+  // two words and final_checks reads them
+  bit poll_taps = 0;
+
   task automatic poll_once();
     logic [23:0] t0;
     logic [23:0] v[8];
+    logic [23:0] r[8];
     int sel[8];
+    int n;
     bit ok;
     ok = 0;
     status_peek(ST_TRANSFERS, t0);
     if (t0 == poll_transfers && !poll_force) return;
     sel[0] = ST_LAST_W0_RE;
     sel[1] = ST_LAST_W0_IM;
-    sel[2] = ST_LAST_W1_RE;
-    sel[3] = ST_LAST_W1_IM;
-    sel[4] = ST_LAST_LEAKAGE;
-    sel[5] = ST_TRANSFERS;
+    n = 2;
+    if (poll_taps || IMAGE_TAPS == 2) begin
+      sel[2] = ST_LAST_W1_RE;
+      sel[3] = ST_LAST_W1_IM;
+      n = 4;
+    end
+    sel[n] = ST_LAST_LEAKAGE;
+    sel[n + 1] = ST_TRANSFERS;
+    n += 2;
     batch_active = 1;
-    for (int attempt = 0; attempt < 4 && !ok; attempt++) status_fetch_quick(6, sel, v, ok);
-    if (!ok) status_fetch_batch(6, sel, v, ok);
+    for (int attempt = 0; attempt < 4 && !ok; attempt++) status_fetch_quick(n, sel, r, ok);
+    if (!ok) status_fetch_batch(n, sel, r, ok);
     batch_active = 0;
+    v[0] = r[0];
+    v[1] = r[1];
+    v[2] = (n == 6) ? r[2] : '0;
+    v[3] = (n == 6) ? r[3] : '0;
+    v[4] = r[n - 2];
+    v[5] = r[n - 1];
     if (ok && v[5] == t0) begin
       record_tuple(t0, v);
       poll_transfers = t0;
@@ -402,6 +420,7 @@
   int lb_new_visits = 0;
   bit lb_trace = 0;
   int lb_visits[4];
+  longint lb_log_cycle[$];
 
   function automatic int next_chain(int c, logic [3:0] mask);
     for (int k = 1; k <= 4; k++) if (mask[(c + k) % 4]) return (c + k) % 4;
@@ -446,6 +465,8 @@
           lb_transition(lb_last, now);
           if (!now[0] && lb_last[0]) lb_new_visits++;
         end
+        model_loopback(now, $realtime - core_half);
+        lb_log_cycle.push_back(core_cycles);
         lb_skip_next = 0;
         lb_last = now;
         lb_change_cycle = core_cycles;
@@ -472,7 +493,9 @@
       end
       if (!waiting && round >= 1) break;
       poll_force = 1;
+      poll_taps = 1;
       poll_once();
+      poll_taps = 0;
     end
     for (int c = 0; c < 4; c++) begin
       chain_drain(c);
@@ -490,7 +513,7 @@
       if (checked[c] == 0) fail($sformatf("chain %0d: no output sample was checked", c));
     end
     ring_idle();
-    #(4 * 34 * 2 * ring_half);
+    for (int k = 0; k < 4 * 34 && ring_expect.size() != 0; k++) @(negedge clk_ring);
     if (ring_expect.size() != 0) fail($sformatf("%0d ring frames were never passed on", ring_expect.size()));
   endtask
 

@@ -82,7 +82,7 @@
     start = core_cycles;
     ok = 1;
     while (lb_changes == count_before) begin
-      #20;
+      @(negedge clk_core);
       if (core_cycles - start > max_cycles) begin
         ok = 0;
         return;
@@ -97,6 +97,8 @@
   // workload
   task automatic run_workload();
     logic [23:0] w;
+    logic [23:0] a;
+    int lag;
     watchdog_ns = 1.0e6;
     start_estimation(4'hF);
     wait_core_cycles(12000);
@@ -105,36 +107,78 @@
     $display("FIGURE load_end_ns %0d", longint'($realtime));
     read_status_word(ST_UPDATE_INTERVAL, w);
     $display("FIGURE update_cycles %0d", w[7:0]);
-    if (w[7:0] == 0) fail("UPDATE_INTERVAL is 0 after sustained estimation");
+    if (w[7:0] != 52) fail($sformatf("UPDATE_INTERVAL %0d with every word usable, one update takes 52 cycles", w[7:0]));
     read_status_word(ST_UPDATES, w);
-    note($sformatf("UPDATES %0d", w[15:0]));
-    if (w[15:0] == 0 || w[15:0] > 512) fail($sformatf("UPDATES %0d for a 160-word capture", w[15:0]));
+    read_status_word(ST_ALIGNMENT, a);
+    note($sformatf("UPDATES %0d, lag %0d", w[15:0], a[5:0]));
+
+    // every word is usable, so a pair without a limit updates at n = 1 .. capture_length - 1 - lag; the lag of
+    // the last aligned pair may be one off that of the last estimated pair
+    lag = int'(a[5:0]);
+    if (int'(w[15:0]) < 159 - lag - 1 || int'(w[15:0]) > 159 - lag + 1)
+      fail($sformatf("UPDATES %0d for a 160-word capture at lag %0d", w[15:0], lag));
     read_status_word(ST_SEQUENCER, w);
     note($sformatf("SEQUENCER 0x%06h", w));
     if (w[7:4] != 0) fail($sformatf("chains %b ended by max_rejects under normal load", w[7:4]));
     final_checks();
   endtask
 
+  // sequencer word and transfer count in one batch
+  task automatic estimator_progress(output logic [23:0] sequencer, output logic [23:0] transfers);
+    int sel[8];
+    logic [23:0] v[8];
+    bit ok;
+    sel[0] = ST_SEQUENCER;
+    sel[1] = ST_TRANSFERS;
+    poll_pause();
+    status_fetch_batch(2, sel, v, ok);
+    sequencer = v[0];
+    transfers = v[1];
+  endtask
+
+  // with RUN.run cleared and no pair rejected, the estimator is done once every visit's set is acknowledged
+  task automatic wait_estimation_done(output logic [23:0] sequencer, output logic [23:0] transfers);
+    int pairs;
+    bit ok;
+    ok = 0;
+    for (int k = 0; k < 100 && !ok; k++) begin
+      estimator_progress(sequencer, transfers);
+      pairs = int'(sequencer[23:12]);
+      ok = !sequencer[3] && pairs >= 2 && pairs % 2 == 0 && int'(transfers[15:0]) == pairs / 2;
+    end
+    if (!ok)
+      fail($sformatf("estimator not idle after RUN.run was cleared: SEQUENCER 0x%06h, TRANSFERS 0x%06h", sequencer,
+                     transfers));
+  endtask
+
   // idle: carrier off, estimator idle, ring busy
   task automatic run_idle();
     logic [23:0] w;
+    logic [23:0] sequencer;
+    logic [23:0] transfers;
+    logic [23:0] sequencer_end;
+    logic [23:0] transfers_end;
     logic [2:0] lb_hold;
-    longint tx_out_before;
+    int pairs;
     bit ok;
     watchdog_ns = 4.5e5;
+    short_settings(16);
     start_estimation(4'hF);
     wait_lb_change(20000, ok);
     ring_write(REG_RUN, 24'h00000F);
-    for (int k = 0; k < 400; k++) begin
-      read_status_word(ST_SEQUENCER, w);
-      if (!w[3]) break;
-    end
-    if (w[3]) fail("sequencer still active long after RUN.run was cleared");
+
+    // the visit in progress ends, then the estimator finishes pair B and clk_tx takes the set, so that no
+    // capture, update or coefficient transfer is left when the window opens
+    wait_estimation_done(sequencer, transfers);
+    pairs = int'(sequencer[23:12]);
+    note($sformatf("estimator idle: run active %0d, %0d pairs estimated, %0d sets acknowledged", sequencer[3], pairs,
+                   transfers[15:0]));
     stop_request(DOM_TX);
     clock_stop(DOM_TX);
     wait_core_cycles(200);
     lb_hold = {lb_select, lb_phase};
-    tx_out_before = tx_valid_outputs;
+
+    // ring traffic only; neither frame reaches clk_core, so its root gate stays closed
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     for (int k = 0; k < 8; k++) begin
       ring_write(REG_CONTROL, 24'h0);
@@ -144,6 +188,12 @@
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if ({lb_select, lb_phase} != lb_hold) fail("loopback outputs moved while the estimator was idle");
     if (stop_ack_tx !== 1'b1) fail("stop_ack_tx fell while clk_tx was stopped");
+    estimator_progress(sequencer_end, transfers_end);
+    note($sformatf("after the idle window: run active %0d, %0d pairs estimated, %0d sets acknowledged",
+                   sequencer_end[3], sequencer_end[23:12], transfers_end[15:0]));
+    if (sequencer_end != sequencer || transfers_end != transfers)
+      fail($sformatf("estimator moved in the idle window: SEQUENCER 0x%06h to 0x%06h, TRANSFERS 0x%06h to 0x%06h",
+                     sequencer, sequencer_end, transfers, transfers_end));
     clock_start(DOM_TX, 1);
     stop_release(DOM_TX);
     ring_write(REG_RUN, 24'h00001F);
@@ -228,16 +278,19 @@
       stop_request(DOM_TX);
       clock_stop(DOM_TX);
       order_before = global_order;
-      poll_on = 1;
+
+      // TRANSFERS stays put while clk_tx is stopped, so every poll reads the shadow
+      poll_pause();
       start = core_cycles;
       while (core_cycles - start < 30000) begin
-        #2000;
         poll_force = 1;
+        poll_once();
         if (global_order > order_before && tuples_since_reset > acked_since_reset) begin
           ok = 1;
           break;
         end
       end
+      poll_on = 1;
       if (ok) begin
         chain = last_tuple_chain;
         held = last_tuple;
@@ -436,6 +489,29 @@
       note("clk_tx reset with a coefficient request high");
     end
 
+    // clk_core reset while clk_core and clk_tx are stopped: the held set is lost and the count starts again once
+    // clk_core runs
+    hold_set_in_flight(chain, held, ok);
+    if (ok) begin
+      poll_pause();
+      stop_request(DOM_CORE);
+      clock_stop(DOM_CORE);
+      soft_reset(3'b001, 0);
+      if (stop_ack_core !== 1'b0) fail("stop_ack_core high after a clk_core reset with clk_core stopped");
+      clock_start(DOM_CORE, 1);
+      stop_release(DOM_CORE);
+      read_status_word(ST_TRANSFERS, w);
+      if (w[15:0] != 0) fail($sformatf("TRANSFERS %0d after a clk_core reset with clk_tx stopped", w[15:0]));
+      clock_start(DOM_TX, 0);
+      stop_release(DOM_TX);
+      #3000;
+      chain_drain(chain);
+      if (cur_set[chain] == held)
+        fail($sformatf("chain %0d took the set %s that a clk_core reset dropped", chain, coef_text(held)));
+      poll_on = 1;
+      note("clk_core reset with a coefficient request high and clk_core and clk_tx stopped");
+    end
+
     // clk_core reset at each clk_tx cycle of a coefficient transfer
     copied = 0;
     for (int k = 18; k < 22; k++) begin
@@ -472,9 +548,10 @@
     resume_estimation(8, 4'h3);
     wait_lb_change(20000, ok);
 
-    // clk_core reset at offsets of a configuration transfer
+    // clk_core reset at offsets of a configuration transfer; chains 1 and 2 take turns, so that the first visit
+    // after the reset moves the loopback outputs off their reset value at once
     for (int k = 0; k < 8; k++) begin
-      mask = (k % 2) ? 4'h2 : 4'h1;
+      mask = (k % 2) ? 4'h2 : 4'h4;
       poll_pause();
       stop_request(DOM_CORE);
       clock_stop(DOM_CORE);
@@ -562,9 +639,10 @@
   // configuration written while a domain is stopped or in reset
   task automatic run_config_stopped();
     logic [23:0] w;
+    logic [23:0] earlier;
     int id;
     bit ok;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 1.8e6;
     set_tol_w = 1000.0;
     set_tol_c = 8.0;
     resume_estimation(24, 4'h3);
@@ -573,7 +651,21 @@
     // frames of the wrong length are dropped
     id = ring_post(1, REG_SETTLE, 24'd200, 31);
     id = ring_post(1, REG_SETTLE, 24'd300, 33);
+    id = ring_post(1, REG_SETTLE, 24'd400, 40);
     ring_read(REG_SETTLE, w);
+
+    // writes to read-only and unused addresses change nothing, and unused addresses read 0
+    poll_pause();
+    ring_read(REG_STATUS_DATA, earlier);
+    ring_write(REG_STATUS_DATA, 24'h5A5A5A);
+    ring_write(REG_RING_STATUS, 24'hFFFFFF);
+    ring_write(7'h08, 24'hFFFFFF);
+    ring_write(7'h7F, 24'h123456);
+    ring_read(REG_STATUS_DATA, w);
+    if (w != earlier) fail($sformatf("STATUS_DATA 0x%06h after a write to it, 0x%06h before", w, earlier));
+    ring_read(7'h08, w);
+    ring_read(7'h7F, w);
+    poll_on = 1;
 
     // clk_tx stopped
     note("clk_tx stopped");
@@ -616,6 +708,10 @@
     ring_write(REG_ESTIMATE, estimate_word(12, 4, 6));
     ring_write(REG_SETTLE, 24'd3000);
     ring_write(REG_SETTLE, 24'd40);
+    ring_write(REG_CAPTURE, 24'd100);
+    ring_write(REG_CAPTURE, 24'd700);
+    ring_write(REG_CAPTURE, 24'd1023);
+    ring_write(REG_CAPTURE, 24'd320);
     ring_read(REG_RING_STATUS, w);
     if (!w[1]) fail($sformatf("RING_STATUS 0x%06h shows no clk_core transfer pending while clk_core is stopped", w));
     clock_start(DOM_CORE, 1);
@@ -637,6 +733,7 @@
     obs_conjugate = 0;
     ring_write(REG_ESTIMATE, estimate_word(9, 4, 6));
     ring_write(REG_ESTIMATE, estimate_word(16, 4, 6));
+    ring_write(REG_CAPTURE, 24'd160);
     ring_write(REG_CONTROL, 24'h0);
     poll_on = 1;
     for (int c = 0; c < 2; c++) poll_until_chain_sets(chain_sets[c] + 1, 4'(1 << c), 40000);
@@ -644,9 +741,10 @@
     read_status_word(ST_UPDATES, w);
     if (w[15:0] != 16) fail($sformatf("UPDATES %0d, max_updates written last is 16", w[15:0]));
 
-    // soft-reset bits clear while a domain is stopped
+    // soft-reset bits clear while a domain is stopped; clk_core last, so that its sequencer restarts on a clean
+    // pair
     note("soft-reset bits cleared while each domain is stopped");
-    for (int d = 0; d < 3; d++) begin
+    for (int d = 2; d >= 0; d--) begin
       if (d == DOM_CORE) poll_pause();
       stop_request(d);
       clock_stop(d);
@@ -804,15 +902,25 @@
     logic [96:0] o, p, i0;
     real zr, zi, xr, xi;
     coef_t want;
+    logic [23:0] sequencer;
+    logic [23:0] transfers;
     longint t0;
     int n;
+    int sets_earlier[2];
+    int cleared;
+    int first_change;
+    longint pair_cycles[3];
+    longint shorter;
+    bit ok;
     watchdog_ns = 1.6e6;
     ring_write(REG_SETTLE, 24'd16);
     ring_write(REG_ESTIMATE, estimate_word(64, 4, 6));
+    ring_write(REG_CAPTURE, 24'd512);
+    model_start();
     start_estimation(4'h3);
     poll_until_chain_sets(2, 4'h3, 120000);
     ring_write(REG_RUN, 24'h03);
-    #130000;
+    wait_estimation_done(sequencer, transfers);
     poll_pause();
     poll_force = 1;
     poll_once();
@@ -862,11 +970,166 @@
       if (image_db > -48.0) fail($sformatf("chain %0d residual image %0.1f dBc above -48 dBc", c, image_db));
       if (leak > 1.0) fail($sformatf("chain %0d residual leakage %0.2f LSB above 1 LSB", c, leak));
     end
+
+    // new analog path; RUN.clear during one visit drops every chain's old estimate, so one full visit of each
+    // chain after it lands near the new terms, where forgetting alone leaves them hundreds of LSBs off
+    for (int c = 0; c < 2; c++) begin
+      b0_re[c] += (c == 0) ? 0.03 : -0.025;
+      b0_im[c] -= 0.02;
+      d_re[c] += 6.0;
+      d_im[c] -= 5.0;
+      sets_earlier[c] = chain_sets[c];
+    end
+    poll_on = 1;
+    ring_write(REG_RUN, 24'h33);
+    wait_lb_change(20000, ok);
+    if (!ok) fail("no visit started after RUN was written with clear");
+    cleared = int'(lb_select);
+    first_change = lb_changes - 1;
+
+    // a new capture length written during the visit applies from the next chain boundary
+    ring_write(REG_RUN, 24'h13);
+    ring_write(REG_CAPTURE, 24'd400);
+    poll_until_chain_sets(sets_earlier[cleared] + 2, 4'(1 << cleared), 60000);
+    poll_until_chain_sets(sets_earlier[1 - cleared] + 1, 4'(1 << (1 - cleared)), 60000);
+
+    // the aligner takes a fixed time and the estimator keeps up at 64 updates, so a pair lasts SETTLE, the
+    // capture and the alignment; both pairs of the visit capture 512 words and the next visit's 400
+    if (lb_log_cycle.size() < first_change + 4) begin
+      fail("fewer than four loopback changes after RUN.clear");
+    end else begin
+      pair_cycles[0] = lb_log_cycle[first_change + 1] - lb_log_cycle[first_change];
+      pair_cycles[1] = lb_log_cycle[first_change + 2] - lb_log_cycle[first_change + 1];
+      pair_cycles[2] = lb_log_cycle[first_change + 3] - lb_log_cycle[first_change + 2];
+      shorter = longint'(real'(512 - 400) * 16.276 / 12.658);
+      note($sformatf("pairs of %0d, %0d and %0d clk_core cycles around the CAPTURE write", pair_cycles[0],
+                     pair_cycles[1], pair_cycles[2]));
+      if (pair_cycles[1] < pair_cycles[0] - 12 || pair_cycles[1] > pair_cycles[0] + 12)
+        fail($sformatf("pair B took %0d clk_core cycles and pair A %0d, though CAPTURE changed only within the visit",
+                       pair_cycles[1], pair_cycles[0]));
+      if (pair_cycles[2] < pair_cycles[0] - shorter - 12 || pair_cycles[2] > pair_cycles[0] - shorter + 12)
+        fail($sformatf("pair A of the next visit took %0d clk_core cycles, 400 words instead of 512 give %0d",
+                       pair_cycles[2], pair_cycles[0] - shorter));
+    end
+    for (int c = 0; c < 2; c++) begin
+      want = expected_set(c);
+      note($sformatf("chain %0d after clear: %s, loop wants %s", c, coef_text(chain_last_reported[c]), coef_text(want)));
+      if (coef_distance_w(chain_last_reported[c], want) > 150.0 || coef_distance_c(chain_last_reported[c], want) > 1.0)
+        fail($sformatf("chain %0d set %s after RUN.clear is outside 150 (image, Q1.15) or 1 LSB (leakage) of %s", c,
+                       coef_text(chain_last_reported[c]), coef_text(want)));
+    end
     final_checks();
+    model_summary();
+  endtask
+
+  // estimator idle and every set in its lane
+  task automatic estimation_idle();
+    logic [23:0] sequencer;
+    logic [23:0] transfers;
+    bit ok;
+    ring_write(REG_RUN, 24'h00000F);
+    wait_estimation_done(sequencer, transfers);
+    poll_pause();
+    ok = 0;
+    for (int k = 0; k < 20 && !ok; k++) begin
+      if (k != 0) #10000;
+      poll_force = 1;
+      poll_once();
+      ok = 1;
+      for (int c = 0; c < 4; c++) begin
+        chain_drain(c);
+        if (set_q[c].size() != 0 || pending[c].size() != 0) ok = 0;
+      end
+    end
+    if (!ok) fail("coefficient sets still in flight with the estimator idle");
+  endtask
+
+  // capture mode: test_mode selects clk_scan at every root while clk_tx is stopped. Each switch falls where
+  // clk_ring, clk_core and clk_scan are low, so that no root sees an extra edge.
+  task automatic scan_capture_segment(input int samples);
+    logic [96:0] in_seen[$];
+    logic [96:0] o;
+    logic [96:0] i0;
+    logic [96:0] p0;
+    logic [23:0] want;
+    coef_t eff;
+    int outputs;
+    bit ok;
+
+    // into capture mode; clk_core declares the stopped clk_tx lost before the switch, so that the lane gate
+    // opens only once the lost-clock recovery has run on clk_scan and never closes again in the segment
+    ring_idle();
+    while (ring_expect.size() != 0) @(negedge clk_ring);
+    stop_request(DOM_TX);
+    clock_stop(DOM_TX);
+    #400;
+    @(negedge clk_ring);
+    @(negedge clk_core);
+    #1;
+    test_mode = 1;
+    tx_in_valid = 0;
+    scan_run = 1;
+    set_stop_req(DOM_TX, 0);
+    wait_ack(DOM_TX, 0, ok);
+
+    // lanes on clk_scan
+    outputs = 0;
+    for (int k = 0; k < samples + 8; k++) begin
+      @(posedge clk_scan);
+      in_seen.push_back({tx_in_valid, tx_in_data});
+      #1;
+      o = {tx_out_valid, tx_out_data};
+      if (k >= 4) begin
+        i0 = in_seen[k - 3];
+        p0 = in_seen[k - 4];
+        if (o[96] !== i0[96])
+          fail($sformatf("capture mode: tx_out_valid %b at clk_scan edge %0d, input three edges earlier had %b", o[96],
+                         k, i0[96]));
+        for (int c = 0; c < 4; c++) begin
+          eff = en_cur[c] ? cur_set[c] : '0;
+          want = lane_eval(i0[24*c+:24], p0[24*c+:24], eff);
+          if (o[24*c+:24] !== want)
+            fail($sformatf("capture mode: chain %0d at clk_scan edge %0d gave %s for x=%s, expected %s (%s)", c, k,
+                           iq_text(o[24*c+:24]), iq_text(i0[24*c+:24]), iq_text(want), coef_text(eff)));
+        end
+        if (o[96]) outputs++;
+      end
+      if (k < samples) begin
+        for (int c = 0; c < 4; c++) tx_in_data[24*c+:24] = stimulus(c, longint'(k));
+        tx_in_valid = ($urandom % 8) != 0;
+      end else begin
+        tx_in_valid = 0;
+      end
+    end
+    note($sformatf("capture mode: %0d valid samples checked on clk_scan", outputs));
+    if (outputs < samples / 2) fail($sformatf("capture mode: only %0d valid outputs on clk_scan", outputs));
+
+    // back to functional mode; the lanes were flushed with invalid samples
+    set_stop_req(DOM_TX, 1);
+    wait_ack(DOM_TX, 1, ok);
+    if (tx_out_valid !== 1'b0) fail("capture mode: tx_out_valid high with stop_ack_tx raised");
+    @(posedge clk_scan);
+    scan_run = 0;
+    @(negedge clk_scan);
+    #(scan_half);
+    @(negedge clk_ring);
+    @(negedge clk_core);
+    #1;
+    test_mode = 0;
+
+    // clk_tx is lost again before it restarts, and the first edge after stop_ack_tx falls passes the gate
+    #400;
+    clock_start(DOM_TX, 1);
+    set_stop_req(DOM_TX, 0);
+    wait_ack(DOM_TX, 0, ok);
+    last_src = tx_edge;
+    tx_disturb_end(8);
+    stops_done[DOM_TX]++;
   endtask
 
   // full-scale samples and large coefficients
   task automatic run_saturation();
+    logic [23:0] w;
     real b0[4][2] = '{'{0.05, -0.45}, '{-0.06, 0.45}, '{0.04, 0.50}, '{-0.05, -0.50}};
     watchdog_ns = 1.0e6;
     for (int c = 0; c < 4; c++) begin
@@ -882,6 +1145,8 @@
     g_im = 0.2;
     tx_invalid_rate = 0.01;
     short_settings(32);
+    model_start();
+    model_bursts = 1;
     start_estimation(4'hF);
     poll_until_chain_sets(1, 4'hF, 80000);
     #20000;
@@ -890,6 +1155,17 @@
       if (rails_hit[c] != 4'hF) fail($sformatf("chain %0d saturated only on rails %b (I high, I low, Q high, Q low)", c,
                                                rails_hit[c]));
     end
+
+    // valid samples only from here, so that the source of each output is plain when clk_tx stops
+    tx_invalid_rate = 0.0;
+    estimation_idle();
+    model_bursts = 0;
+    read_status_word(ST_UPDATE_INTERVAL, w);
+    note($sformatf("UPDATE_INTERVAL %0d, %0d from the captured words", w[7:0], model_state.interval_max));
+    if (int'(w[7:0]) != model_state.interval_max)
+      fail($sformatf("UPDATE_INTERVAL %0d, the captured words give %0d", w[7:0], model_state.interval_max));
+    model_summary();
+    scan_capture_segment(256);
     final_checks();
   endtask
 
@@ -905,10 +1181,16 @@
     source_kind[2] = SRC_ZERO;
     chain_quiet[2] = 1;
     ring_write(REG_SETTLE, 24'd16);
-    ring_write(REG_ESTIMATE, estimate_word(24, 1, 6));
+    ring_write(REG_ESTIMATE, estimate_word(24, 2, 6));
     ring_write(REG_ALIGN, 24'(align_threshold << 8));
     start_estimation(4'h7);
-    while (lb_visits[0] < 2) wait_lb_change(60000, ok);
+    while (lb_visits[0] < 1) wait_lb_change(60000, ok);
+
+    // two rejected pairs end the muted chain's visit, the first one captured again
+    read_status_word(ST_REJECTS, w);
+    if (int'(w[15:0]) != 2 * lb_visits[2])
+      fail($sformatf("REJECTS %0d after %0d visits to the muted chain with max_rejects 2", w[15:0], lb_visits[2]));
+    ring_write(REG_ESTIMATE, estimate_word(24, 1, 6));
     poll_until_chain_sets(1, 4'h3, 40000);
     read_status_word(ST_SEQUENCER, w);
     if (!w[6]) fail($sformatf("SEQUENCER 0x%06h: muted chain 2 not ended by max_rejects", w));
