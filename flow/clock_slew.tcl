@@ -48,6 +48,9 @@ set split 0
 if {![info exists ::clock_split_prefix]} {
   set ::clock_split_prefix clkbuf_split
 }
+if {![info exists ::clock_split_branches]} {
+  set ::clock_split_branches 1
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -68,7 +71,7 @@ foreach net [$block getNets] {
       incr branches
     }
   }
-  if {$branches == 0 && [llength $registers] < 2} {
+  if {($branches == 0 && [llength $registers] < 2) || ($branches > 0 && !$::clock_split_branches)} {
     continue
   }
   set name ${::clock_split_prefix}_$split

@@ -22,6 +22,9 @@ global_route -start_incremental
 # clock-pin slew, then the last setup and hold misses
 # repair_design is left out: on run L its wire buffers stopped the incremental global route with GRT-0029.
 set ::clock_split_prefix clkbuf_eco_split
+# A buffer added on a routed branch net left the branch driver's pin without an access point (DRT-1231, run M),
+# so on a routed database only leaves are split.
+set ::clock_split_branches 0
 source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
 
 # drivers of wide nets whose routed slew is over the limit, upsized in their own family
@@ -122,8 +125,6 @@ for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_ec
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -start_incremental
-  global_route -end_incremental
 }
 check_antennas
 

@@ -10,66 +10,61 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 ## Status
 
-The design is not signed off. Run F is the first pass to GDS: commit 47061ca's RTL and flow, routed and
-streamed, then judged by one whole `signoff run` in both modes at ss, tt and ff in 49 minutes (runs/r05_first_pass.rst).
-Its verdict was SIGNOFF FAIL: besides the open items below, stale pending rows failed, and they are now removed.
-Figures come from the runs named in `runs/`. Figures through the SRAMs rest on their typical-only Liberty and
-are estimates.
+The design is not signed off. Run M took the frozen RTL (commit 1fa0a41, 49,157 cells) to GDS with the flow of
+that commit, and one whole `signoff run` in both modes at ss, tt and ff judged it with the configuration and bench
+of 2b46e16 in 37 minutes (runs/r07_run_m.rst). Its verdict was SIGNOFF FAIL: 23 checks passed, `antenna` failed on
+one net, and `slack`, `clocks`, `electrical`, `bench` (clk_scan) and `mutants` were open. The bench of ec30e60 has
+since closed the last two: in sign-off's own checks it passes with clk_scan toggled, catches 27 of 30 and 16 of 20
+mutants, and passes gate simulation on run M's netlists. Figures through the SRAMs rest on their typical-only
+Liberty and are estimates.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Cells, IMAGE_TAPS = 1 | about 37,000 | 49,950 after synthesis on main's RTL (open: 1.35 times the plan, the estimator takes 21,500); run F's RTL: 88,272, 97,553 routed | runs/r03_cell_count.rst (run L), f9c08f1; run F, 47061ca |
-| Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | bench, 8446dc9 |
-| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass at RTL, 5 transfers in 45,905 core cycles; fails in gate simulation from random starts, a bench fault (open) | bench run stop_restart, 8446dc9; signoff gatesim, run F |
-| Setup at ss, func | no negative slack | clk_core +0.486, clk_tx +2.668, clk_orx +5.919, clk_ring +51.93 ns | run F, signoff slack |
-| Hold at ff, func | no negative slack | clk_core +0.008, clk_tx +0.083, clk_orx +0.136, clk_ring +0.186 ns | run F, signoff slack |
-| Hold, shift mode | no negative slack | -0.81 ns at `scan_out[8]`, -0.24 ns at `scan_in[5]` (open) | run F, signoff slack |
-| Recovery, removal, clock gating | met at ss and ff | recovery +6.95 ns at ss, removal +0.064 ns at ff; gating met | run F, signoff slack |
-| Skew in a domain, ss | at most 0.6 ns | clk_core 0.70, clk_tx 0.67, clk_orx 0.26, clk_ring 0.04 ns; shift 3.07 ns (open) | `make clock-skew`, run F, extracted |
-| Insertion delay, ss | at most 3.5 ns | clk_core 4.91, clk_tx 4.15, clk_orx 3.51, clk_ring 2.08 ns (open); all within both limits at ff | `make clock-skew`, run F, extracted |
-| Port registers near the mean arrival | signoff clocks check | met in func; shift 2.34 ns against 1.2 (open) | run F, signoff clocks |
-| Clock-pin slew at tt | at most 150 ps | 243 ps on 97 of 4,498 pins (open) | run F, signoff clocks |
-| Utilization | 46% at the start | 46.6% at the floorplan, 49.1% routed | `make utilization`, run F |
-| Routing, met1 to met4 | no overflow, no DRC marker | no overflow; router check clean | run F, signoff routing |
-| Antennas | none | 1 net (`u_obs_ram0` addr1[2], met4) (open) | run F, signoff antenna |
-| DRC (kit's KLayout deck), LVS | clean | both clean; the SRAMs are black boxes to both, density was not checked | run F, signoff drc, lvs |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | slew over 0.75 ns on 252 pins at ss, worst 2.78 ns in the reciprocal (open); capacitance and fanout met | run F, signoff electrical |
-| Scan shift, nine chains | every chain shifts | pass: 4,498 registers, 267 x4, 1,003/1,004/1,003, 114, 306 | `make scan-shift`, run F |
-| Four-state reset | no unknown control output | pass | `make four-state`, run F |
-| Idle standard-cell power | at most 15% of full load | not judged: the bench's idle window has the estimator busy (open) | `make idle-power` |
-| Power, workload at tt | measured | 75.6 mW, of which 31.3 mW in the SRAMs (estimate) | run F, signoff power |
-| Static IR drop | at most 3% per rail | VPWR 0.24%, VGND 0.24%, fed over the 256 met5 pin shapes of the grid | run F, signoff ir |
-| Coverage | 90% of lines and branches | met | run F, signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 | 18 of 30 (open) | run F, signoff mutants |
+| Cells | about 37,000 | 49,157 after synthesis (open: 1.33 times the plan, the estimator takes about 21,000) | run M, 1fa0a41 |
+| Estimator update | at most 64 clk_core cycles | 52 (`FIGURE update_cycles`, workload run) | run M, signoff goals |
+| Stop and restart, 20 stops per domain | zero mismatches, at least 4 transfers | pass, 5 transfers in 45,246 core cycles, at RTL and on both netlists | run M, signoff bench and gatesim |
+| Setup at ss, func | no negative slack | clk_core +0.194, clk_tx +3.033, clk_orx +6.082, clk_ring +51.78 ns | run M, signoff slack |
+| Hold at ff, func | no negative slack | clk_core +0.036, clk_tx +0.056, clk_orx +0.103, clk_ring +0.192 ns | run M, signoff slack |
+| Hold, shift mode | no negative slack | met at ss and tt; -0.022 ns at ff from `scan_in[6]` (open) | run M, signoff slack |
+| Recovery, removal, clock gating | met at every corner | recovery +6.95 ns at ss, removal +0.094 ns at ff; gating met | run M, signoff slack |
+| Port registers near the mean arrival | signoff clocks check | met in both modes; shift 0.27 ns against 1.2 | run M, signoff clocks |
+| Clock-pin slew at tt | at most 150 ps | 259 ps on 105 of 4,797 pins (open) | run M, signoff clocks |
+| Skew in a domain, ss | at most 0.6 ns | clk_core 0.84, clk_tx 0.74, clk_orx 0.39, clk_ring 0.06 ns; shift 1.06 ns (open) | `make clock-skew`, run M, extracted |
+| Insertion delay, ss | at most 3.5 ns | clk_core 4.65, clk_tx 4.05, clk_orx 3.41, clk_ring 2.07 ns (open); all within both limits at ff | `make clock-skew`, run M, extracted |
+| Routing, met1 to met4 | no overflow, no DRC marker | no overflow; router check clean | run M, signoff routing |
+| Antennas | none | 1 net, `u_obs_ram1` addr1[7] on met4 (open) | run M, signoff antenna |
+| DRC (kit's KLayout deck), LVS | clean | both clean; the SRAMs are black boxes to both | run M, signoff drc, lvs |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | slew over 0.75 ns on 80 pins at ss, two buf_4 nets of 70 loads on the state SRAM's address (open); capacitance and fanout met | run M, signoff electrical |
+| Register names and next states against the RTL | proved | 4,797 registers proved | run M, signoff rtl |
+| Scan shift, nine chains | every chain shifts | pass: 4,797 registers | `make scan-shift`, run M |
+| Four-state reset | no unknown control output | pass | `make four-state`, run M |
+| Idle standard-cell power | at most 15% of full load | 1.4% at tt (1.31 mW against 96.2 mW), estimator idle through the window | `make idle-power`, run M, bench of ec30e60 |
+| Power, workload at tt | measured | 66.3 mW, of which 30.5 mW in the SRAMs (estimate) | run M, signoff power |
+| Static IR drop | at most 3% per rail | 0.21%, fed over the 252 met5 pin shapes of each rail | run M, signoff ir |
+| Die | as small as the plan allows | 2,413 x 1,741 um, 4.20 mm2, 49.0% utilization | run M, signoff placement |
+| Coverage | 90% of lines and branches | 97.8% of lines, 97.1% of branches | bench of ec30e60, signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | bench of ec30e60, signoff mutants |
 
 The whole list of open items, with figures and causes, is `signoff/pending`.
 
-Closed: the specification, interface and review table; the reference model; the full RTL; unit benches bit exact
-against the model; all twelve runs of the top-level bench at RTL; constraints for both modes; the flow from
-synthesis to GDS with a designed floorplan, power grid, nine scan chains, designed clock roots (pin buffers,
-root gate at the centre of its sinks, mux beside it) and a trimmed control island; routing on met1 to met4 with
-no overflow and a clean router check; the crossings, with a scheme and reason for each; the project's scan
-shift, four-state reset, skew and insertion, and utilization scripts, each seen to fail on a bad input.
+Closed: the specification, interface and review table; the reference model; the full RTL, frozen at 1fa0a41;
+unit benches bit exact against the model; the top-level bench at RTL and on both netlists, with a capture-mode
+segment on clk_scan and an idle window with the estimator idle; mutants and coverage; constraints for both modes;
+the flow from synthesis to GDS with a designed floorplan, power grid, nine scan chains, designed clock roots (pin
+buffers, root gate at the centre of its sinks, mux beside it), a trimmed control island and a common shift-mode
+latency; routing on met1 to met4 with no overflow and no router marker; the crossings, with a scheme and reason
+for each; the register-level comparison with the RTL; the idle-power ratio; the project's scan shift, four-state
+reset, skew and insertion, and utilization scripts, each seen to fail on a bad input, and the idle-power script,
+which failed at 55% on the earlier bench's idle window, when the estimator was busy through it.
 
 Open:
-- Gate-level simulation fails from random starts on both netlists while the equivalence proof passes. The cause
-  is in the testbench: it takes the coefficient sender's shadow, which has no reset by the specification, as zero
-  and records its power-up contents as a coefficient set. The bench now reads the shadow once after power-on
-  (commit 8fe3a0d): in a trial on run F's netlists all 60 starts passed on the RTL and on both netlists, and on
-  main's RTL six runs pass from a random start and from all ones. Gate simulation has not been repeated by
-  sign-off since.
-- The cell count: 49,950 on main's RTL (carry-save lanes, single-add aligner sums, the adder map under `-noabc`),
-  1.35 times the plan; the rest of the gap is the estimator. Run L took this RTL through global routing with no
-  overflow and setup met at ss after repair, and through detailed routing to no violations; its antenna rounds,
-  final stage and sign-off have not run, so every layout figure above is still run F's, on the RTL before this
-  change.
-- Insertion delay on clk_core, clk_tx and clk_orx, and skew on clk_core and clk_tx, at ss (three attempts in runs/r04_clock_trees.rst: stock tree, designed roots, island trim and larger leaf clusters).
-- Shift-mode common latency and hold. The ECO round (`make eco`, `flow/eco.tcl`) pads each domain's clk_scan
-  input and was tried on run F: the padding and repair ran, its detailed route stopped on DRT-1010. The final
-  stage does not read it.
-- Mutants (18 of 30), the `rtl` check (210 registers of the estimator's queue are matched under other names after
-  synthesis), one antenna net, slew on 252 pins, the idle-power ratio, and the clock slew at tt.
-- RTL freeze is not declared: the layout and sign-off have to be repeated on the RTL with the cell-count change.
+- Clock-pin slew at tt, one antenna net, two wide nets over the slew limit and a 22 ps shift hold miss at ff on
+  run M. The ECO round (`make eco`: its own extraction session, clock-leaf splits, upsized drivers, hold repair,
+  antenna repair, incremental routing) addresses all four; it has not yet produced a routed database, and the
+  tree step that splits clock nets before routing (`flow/clock_slew.tcl`) has been tried only at placement.
+- Insertion delay on clk_core and clk_tx, and skew on both, at ss (three attempts in runs/r04_clock_trees.rst:
+  stock tree, designed roots, island trim and larger leaf clusters).
+- The cell count: 1.33 times the plan on the frozen RTL; the rest of the gap is the estimator.
 
 The locked limits plan 74,000 cells where the specification gives about 37,000; this is listed as `lock-cells`.
 
@@ -107,5 +102,5 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --only lock,design,bench,coverage`,
-the flow through global placement with its checks, `signoff run --early` on the placed database, and the
+sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed database, and the
 floorplan and scan check with its failing case.
