@@ -98,3 +98,45 @@ resized cells, reroutes their nets, repairs antennas and routes in detail. Two e
 repair_design, its wire buffers stopped the incremental global route with GRT-0029 (on run L), and the router
 stopped with DRT-1231 on ``clkbuf_3_6__f_tx_clk_regs/X`` (on run M), whose net the split had touched. The round
 now reroutes the nets of a cell named in DRT-1231 and tries again.
+
+Bench, mutants and idle power
+-----------------------------
+
+The bench of commit ec30e60 adds a capture-mode segment on clk_scan to the saturation run, waits for the estimator
+to be idle before the idle window opens, and adds two checks. Sign-off's own checks on it (``--only
+lock,design,bench,coverage``, ``--only mutants``, ``--only gatesim`` on run M's netlists) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bench of 2b46e16
+     - Bench of ec30e60
+   * - Mutants over all modules (bar 26 of 30)
+     - 18
+     - 27
+   * - Mutants in control logic (bar 14 of 20)
+     - 14
+     - 16
+   * - Coverage, lines and branches
+     - 96.7%, 95.8%
+     - 97.8%, 97.1%
+   * - Twelve runs at RTL
+     - 39 s
+     - 29.6 s (38.5 to 40.2 s on a loaded machine)
+   * - Gate simulation, both netlists
+     - pass
+     - pass
+
+Seven mutants survive, each for a reason found by reading it against the bench: the aligner's numerator bit 2
+only matters for a correlation peak below about 300, where the resulting sets do not change the lanes; the
+reciprocal's branch for q below 16 is never reached (the smallest q in any run was 567,360); the ORX island's
+power-on reset settles within 32 clk_orx edges, before any frame can start a capture; the reference writer's tag is
+held stable for the whole request; the status lag differs only for about 210 clk_core cycles between the aligner's
+decision and its done; the aligner's stale arrival term is cleared by the next sweep's first word; and the
+estimator's extra fetches after its update limit do not change the pair.
+
+``make idle-power`` on run M's final netlist with its extraction, at tt: 1.308 mW of standard-cell power in the
+idle window (clk_tx stopped, estimator busy 0.0% of the window, 1,586 clk_ring edges) against 96.151 mW under the
+workload, a ratio of 1.4% against the 15% limit.
