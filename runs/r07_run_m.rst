@@ -92,12 +92,43 @@ Run M's tree was built before this step existed, so the ECO round applies the sp
 ECO round
 ---------
 
-``flow/eco.tcl`` reads the parasitics of a separate extraction session, splits the clock nets, upsizes the
-drivers of wide nets whose routed slew is over 0.6 ns at ss, repairs setup and hold, legalizes only new and
-resized cells, reroutes their nets, repairs antennas and routes in detail. Two earlier forms failed: with
-repair_design, its wire buffers stopped the incremental global route with GRT-0029 (on run L), and the router
-stopped with DRT-1231 on ``clkbuf_3_6__f_tx_clk_regs/X`` (on run M), whose net the split had touched. The round
-now reroutes the nets of a cell named in DRT-1231 and tries again.
+``flow/eco.tcl`` reads the parasitics of a separate extraction session, splits clock leaves whose worst register
+is over 0.22 ns at ss, upsizes the drivers of wide nets whose routed slew is over 0.6 ns, repairs setup and hold,
+legalizes only new and resized cells, reroutes their nets, repairs antennas and routes in detail. Two earlier forms
+failed: with repair_design, its wire buffers stopped the incremental global route with GRT-0029 (on run L), and
+with buffers added on branch clock nets the router stopped twice with DRT-1231 on ``clkbuf_3_6__f_tx_clk_regs/X``
+(on run M). The third form ran on a copy of run M's routed database in 26 minutes on 6 threads: 5 leaves split, 6
+drivers upsized, 4 hold buffers, 131 diodes in five antenna rounds, detailed routing from 3,809 violations to none.
+
+A whole sign-off of that database (``-D build=flow_e``, configuration of 56e8d94) was read up to its IR check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - Run M
+     - Run M with the ECO round
+   * - clocks, clock-pin slew at tt
+     - 259 ps, 105 pins over
+     - 231 ps, 13 pins over
+   * - electrical, slew at ss
+     - 80 pins over, worst 1.05 ns
+     - 12 pins over, worst 0.95 ns (``u_ref_ram0`` addr1)
+   * - slack, shift hold at ff
+     - -0.022 ns
+     - -0.019 ns
+   * - antenna
+     - 1 net
+     - 3 nets
+   * - routing, parasitics
+     - pass
+     - fail: the three nets of the upsized drivers are open
+
+The round's hold repair times the scan ports against their functional clocks, as the flow's SDC does, so the
+shift-mode miss at ``scan_in[6]`` is not seen there. The opens come from the upsized drivers: their nets lost their
+wires and were not fully rerouted. The ECO database is therefore not the final one, and the final stage still reads
+the router's database.
 
 Bench, mutants and idle power
 -----------------------------

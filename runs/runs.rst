@@ -119,3 +119,13 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 0 antenna nets
      - 2,407 x 1,722
      - r03, r06
+   * - M
+     - GDS
+     - +0.19
+     - +3.03
+     - 0
+     - +0.036
+     - 0
+     - 0 router markers, 1 antenna net
+     - 2,404 x 1,719
+     - r07

@@ -6,13 +6,13 @@ small-cell radio. Each chain's lane adds an image FIR on the input's conjugate a
 at 79 MHz measure the residual impairments of each chain through one shared observation receiver and send
 new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd, with six SRAM macros.
 
-![routed layout, run F: the six SRAMs in two rows, the lanes west and the estimator east in the middle band](doc/images/routed.png)
+![routed layout, run M: the six SRAMs in two rows, the logic in the middle band](doc/images/routed.png)
 
 ## Status
 
 The design is not signed off. Run M took the frozen RTL (commit 1fa0a41, 49,157 cells) to GDS with the flow of
 that commit, and one whole `signoff run` in both modes at ss, tt and ff judged it with the configuration and bench
-of 2b46e16 in 37 minutes (runs/r07_run_m.rst). Its verdict was SIGNOFF FAIL: 23 checks passed, `antenna` failed on
+of 2b46e16 in 37 minutes (runs/r07_run_m.rst). The figures below are run M's unless a row says otherwise. Its verdict was SIGNOFF FAIL: 23 checks passed, `antenna` failed on
 one net, and `slack`, `clocks`, `electrical`, `bench` (clk_scan) and `mutants` were open. The bench of ec30e60 has
 since closed the last two: in sign-off's own checks it passes with clk_scan toggled, catches 27 of 30 and 16 of 20
 mutants, and passes gate simulation on run M's netlists. Figures through the SRAMs rest on their typical-only
@@ -59,9 +59,10 @@ which failed at 55% on the earlier bench's idle window, when the estimator was b
 
 Open:
 - Clock-pin slew at tt, one antenna net, two wide nets over the slew limit and a 22 ps shift hold miss at ff on
-  run M. The ECO round (`make eco`: its own extraction session, clock-leaf splits, upsized drivers, hold repair,
-  antenna repair, incremental routing) addresses all four; it has not yet produced a routed database, and the
-  tree step that splits clock nets before routing (`flow/clock_slew.tcl`) has been tried only at placement.
+  run M. The ECO round (`make eco`) ran on run M's routed database (runs/r07_run_m.rst): clock-pin slew fell to 13
+  pins over and slew at ss to 12 pins, but the nets of its upsized drivers were left open and three antenna nets
+  remained, so the final stage reads the router's database. The tree step that splits clock nets before routing
+  (`flow/clock_slew.tcl`) has been tried only at placement.
 - Insertion delay on clk_core and clk_tx, and skew on both, at ss (three attempts in runs/r04_clock_trees.rst:
   stock tree, designed roots, island trim and larger leaf clusters).
 - The cell count: 1.33 times the plan on the frozen RTL; the rest of the gap is the estimator.
