@@ -48,8 +48,8 @@ $(eval $(call stamp,floorplan,flow/size_core.py flow/floorplan.tcl flow/scan_swa
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl,))
 $(eval $(call stamp,global_place,flow/scan_stitch.tcl,TXIQ_CI=$(TXIQ_CI)))
 $(eval $(call stamp,place,flow/tie_padding.tcl,))
-$(eval $(call stamp,cts,flow/clock_roots.tcl flow/clock_balance.tcl flow/post_cts.tcl,))
-$(eval $(call stamp,route,flow/pre_global_route.tcl flow/post_global_route.tcl flow/fastroute.tcl,))
+$(eval $(call stamp,cts,flow/clock_roots.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/post_cts.tcl,))
+$(eval $(call stamp,route,flow/pre_global_route.tcl flow/macro_pin_buffers.tcl flow/post_global_route.tcl flow/fastroute.tcl,))
 
 .PHONY: FORCE
 FORCE:
@@ -75,13 +75,18 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 
-# ECO round on the router's 5_3_fillcell.odb, written as 5_4_eco.odb; the final stage does not read it yet
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_parasitics.tcl
+# ECO round on the router's 5_3_fillcell.odb, written as 5_4_eco.odb
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/clock_slew.tcl,))
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-final
+# the final report and GDS from the ECO round's database; with USE_FILL unset the flow's fill step is only a copy
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
 	$(ORFS) do-gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -165,8 +170,14 @@ signoff: final
 
 test: ci
 
-ci: model unit bench mutants flow-ci early
-	@echo "ci: model, unit, bench, mutants, flow-ci and early finished"
-	@echo "6 passed, 0 failed"
+# every step runs, and the count comes from their exit codes
+CI_STEPS = model unit bench mutants flow-ci early
+ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed$${failed:+, failed:$$failed}"; \
+	test -z "$$failed"
 include mk/gates.mk
 include mk/own.mk

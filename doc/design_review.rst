@@ -131,3 +131,79 @@ the fault corrupts data or blocks the block, and medium where it degrades a resu
      - high
      - ESTIMATE.max_updates limits the updates per pair; the stop test uses it.
      - bench ``stop_restart`` (``FIGURE stop_transfers``)
+
+Clock distribution review
+-------------------------
+
+The clock distribution plan (specification, "Clock distribution") was given to a reviewer with the
+requirements only, before the first run of the redesigned tree. The reviewer worked the stages through the
+sky130_fd_sc_hd Liberty tables at ss and tt. The findings below held, and the last column names what covers
+each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The mux2_8 reaches 0.30 ns only at 15 fF and 0.10 ns of input slew, and the sdlclkp_4 reaches 0.40 ns
+       only below 30 fF. Behind a 0.87 mm pin wire they take 0.40 to 0.42 and 0.46 to 0.51 ns at ss.
+     - medium
+     - None in the cells: the hd library has no stronger gate. The stage delays are recorded with each run.
+     - stage report (``scripts/clock_stages.tcl``) in the run records
+   * - CR-2
+     - A tree of three to four levels and a leaf, with the units' gates in it, takes about 2.2 ns below the root
+       gate at ss, so the total reaches 3.5 ns before the late derate. Only a two-level tree fits.
+     - high
+     - Open: the tree builder's depth is kept; the delay chains above the registers are trimmed instead.
+     - ``make clock-skew`` at ss, extracted
+   * - CR-3
+     - In shift mode the trunk and the clk_scan pin buffer have about 0.6 ns left of the 3.5 ns, and one
+       clkbuf_16 over about 2 mm to four muxes takes 0.64 ns with 0.57 ns of slew.
+     - high
+     - Open: the shift-mode insertion is recorded against the limit.
+     - ``make clock-skew`` in shift mode
+   * - CR-4
+     - The specification gave two ways of matching the shift latency: delay cells on the muxes' clk_scan inputs,
+       and trees built to one common latency with padding at the roots in both modes.
+     - medium
+     - Only the padding on the clk_scan inputs is used, and the specification says so in both places.
+     - ``flow/clock_balance.tcl`` log, shift-mode skew
+   * - CR-5
+     - 0.55 ns/mm leaves out the pin buffer's own 0.31 ns, so a short pin wire (clk_orx, 0.31 mm) cannot meet it.
+     - low
+     - The stage report gives the pin buffer and the wire apart.
+     - stage report in the run records
+   * - CR-6
+     - A residual of one delay buffer plus the spread inside a group can pass 0.6 ns of skew.
+     - medium
+     - Chains are trimmed to the nearest buffer (about 0.23 ns at ss), and the skew is read per domain.
+     - ``make clock-skew``
+   * - CR-7
+     - In shift mode every register is one clock, so 0.12 ns between domain means plus up to 0.6 ns inside a
+       tree passes the limit.
+     - medium
+     - Open: each tree's own spread has to stay under 0.48 ns for the shift limit to hold.
+     - ``make clock-skew`` in shift mode
+   * - CR-8
+     - The mux2_8's falling edge is 0.3 ns slower than its rising edge, and the macros give data after the
+       falling edge, so the half-cycle state read loses that margin.
+     - medium
+     - The half-cycle paths are timed from the falling edge with propagated clocks.
+     - sign-off slack at ss
+   * - CR-9
+     - A split at 0.22 ns under the ss estimate leaves 3% margin to 150 ps at tt before coupling.
+     - medium
+     - The ECO round splits leaves again on the routed database with its extraction.
+     - sign-off clocks at tt
+   * - CR-10
+     - The gating check of each root gate loses the island's 2.6 ns, and a restart at the lost-clock detection
+       cycle can change the gate's enable inside its latch window.
+     - medium
+     - The gating check is timed. The restart at the detection cycle is exercised at RTL and on the netlist
+       without delays, so a runt from the latch window is not covered.
+     - sign-off slack (clock gating); bench ``stop_restart``

@@ -1,30 +1,4 @@
-# island against gated branch
-# The tree builder pads each control island with a chain of delay buffers to match the gated tree, and overshoots
-# by up to 0.8 ns at ss. Buffers are taken off the end of each chain until the island's mean arrival is within one
-# buffer of the gated registers' mean.
 set block [ord::get_db_block]
-
-proc branch_sinks {net} {
-  set sinks {}
-  if {$net eq "NULL"} {
-    return $sinks
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *sdlclkp* $master]} {
-      lappend sinks [list gate $inst]
-    } elseif {[string match *clkbuf* $master]} {
-      lappend sinks {*}[branch_sinks [[$inst findITerm X] getNet]]
-    } else {
-      lappend sinks [list sink $iterm]
-    }
-  }
-  return $sinks
-}
 
 proc mean_arrival {iterms} {
   set sum 0.0
@@ -41,71 +15,195 @@ proc mean_arrival {iterms} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
+proc pin_arrival {inst pin} {
+  set value [get_property [get_pins -quiet [$inst getName]/$pin] arrival_max_rise]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
+    return 0.0
+  }
+  return $value
+}
+
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# the functional tree alone
+set_case_analysis 0 [get_ports test_mode]
+
+# root gate on the mux output
+# The tree builder puts two buffers between each root mux and its gate, which serve the island's branch and cost
+# the gated tree 0.47 ns at ss (run M). The gate goes back onto the mux output and the buffers keep the island.
 foreach domain {core tx orx} {
   set mux [$block findInst u_${domain}_control/u_root_mux/u_cell]
   set gate [$block findInst u_${domain}_control/g_gated.u_root_gate/u_cell]
-
-  set gated {}
-  foreach item [branch_sinks [[$gate findITerm GCLK] getNet]] {
-    lassign $item kind object
-    if {$kind eq "sink"} {
-      lappend gated $object
-    }
-  }
-
-  # the delay chain starts at the root and ends where the island's own tree begins
-  set chain {}
-  set net [[$mux findITerm X] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match delaybuf_* [$inst getName]]} {
-        set next $inst
-      }
-    }
-    if {$next eq ""} {
+  set root_net [[$mux findITerm X] getNet]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set passed {}
+  while {[$net getName] ne [$root_net getName]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       break
     }
-    lappend chain $next
-    set net [[$next findITerm X] getNet]
+    lappend passed [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {[llength $chain] == 0} {
-    puts "clock balance: $domain has no delay chain"
+  if {[$net getName] ne [$root_net getName]} {
+    puts "clock balance: $domain gate is not below its mux through tree buffers, left as it is"
     continue
   }
-
-  set island {}
-  foreach item [branch_sinks $net] {
-    lassign $item kind object
-    if {$kind eq "sink"} {
-      lappend island $object
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+  set emptied 0
+  foreach inst $passed {
+    if {[llength [[[$inst findITerm X] getNet] getITerms]] == 1} {
+      odb::dbNet_destroy [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      incr emptied
     }
   }
-
-  set excess [expr {[mean_arrival $island] - [mean_arrival $gated]}]
-  set step 0.2
-  set count [expr {min([llength $chain], max(0, int(floor($excess / $step))))}]
-  puts [format "clock balance: %-4s island %.3f ns after the gated mean, %d of %d delay buffers removed" $domain \
-    $excess $count [llength $chain]]
-  # remove_buffers strips every buffer when its argument matches nothing, so the chain is cut in the database
-  foreach inst [lrange $chain end-[expr {$count - 1}] end] {
-    if {$count == 0} {
-      break
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
+  puts "clock balance: $domain gate moved onto the mux output past [llength $passed] buffers, $emptied removed"
 }
 estimate_parasitics -placement
+
+# delay chains
+# The tree builder balances the island, the macros and the gated subtrees with chains of delay buffers, and
+# overshoots at ss (run M: the island of clk_core behind 12 of them, 4.58 ns). Every sink's natural arrival is its
+# arrival less the delay buffers on its path. The target of a domain is the latest mean natural arrival over the
+# groups of sinks that share their delay buffers. Each chain, from the root down, loses the buffers that bring the
+# earliest group below it closest to that target.
+proc tree_sinks {net path} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match *sdlclkp* $master]} {
+      if {$pin eq "CLK"} {
+        lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet] $path]
+      }
+    } elseif {[string match *clkbuf* $master] || [string match *clkdlybuf* $master] || [string match *__buf_* $master]} {
+      set below $path
+      if {[string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
+        lappend below $inst
+      }
+      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet] $below]
+    } elseif {$pin in {CLK clk0 clk1}} {
+      lappend sinks [list $iterm $path]
+    }
+  }
+  return $sinks
+}
+
+proc buffer_delay {inst} {
+  return [expr {[pin_arrival $inst X] - [pin_arrival $inst A]}]
+}
+
+proc natural_groups {sinks skip} {
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm path
+    set arrival [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    set below {}
+    foreach inst $path {
+      if {[lsearch -exact $skip [$inst getName]] < 0} {
+        set arrival [expr {$arrival - [buffer_delay $inst]}]
+        lappend below [$inst getName]
+      }
+    }
+    dict lappend groups $below $arrival
+  }
+  set means {}
+  dict for {key values} $groups {
+    lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+foreach domain {core tx orx ring} {
+  set mux [$block findInst u_${domain}_control/u_root_mux/u_cell]
+  set root_net [[$mux findITerm X] getNet]
+  set sinks [tree_sinks $root_net {}]
+  set target [tcl::mathfunc::max {*}[natural_groups $sinks {}]]
+
+  # chains in the order of their first buffer's arrival
+  set chains [dict create]
+  foreach sink $sinks {
+    set path [lindex $sink 1]
+    set chain {}
+    foreach inst $path {
+      set input [[$inst findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {[llength $chain] > 0 && $driver ne "NULL" && [[$driver getInst] getName] eq [lindex $chain end]} {
+        lappend chain [$inst getName]
+      } else {
+        if {[llength $chain] > 0} {
+          dict set chains [lindex $chain 0] $chain
+        }
+        set chain [list [$inst getName]]
+      }
+    }
+    if {[llength $chain] > 0} {
+      dict set chains [lindex $chain 0] $chain
+    }
+  }
+  set order {}
+  dict for {first chain} $chains {
+    lappend order [list [pin_arrival [$block findInst $first] A] $chain]
+  }
+
+  set total 0
+  foreach item [lsort -real -index 0 $order] {
+    set chain [lindex $item 1]
+    set insts [lmap name $chain {$block findInst $name}]
+    if {[lsearch -exact $insts NULL] >= 0} {
+      continue
+    }
+    set below {}
+    foreach sink [tree_sinks $root_net {}] {
+      if {[lsearch -exact [lmap inst [lindex $sink 1] {$inst getName}] [lindex $chain 0]] >= 0} {
+        lappend below $sink
+      }
+    }
+    if {[llength $below] == 0} {
+      continue
+    }
+    set excess [expr {[tcl::mathfunc::min {*}[natural_groups $below $chain]] - $target}]
+    set step [expr {([pin_arrival [lindex $insts end] X] - [pin_arrival [lindex $insts 0] A]) / [llength $insts]}]
+    set count [expr {$step > 0 ? min([llength $insts], max(0, int(round($excess / $step)))) : 0}]
+    foreach inst [lrange $insts end-[expr {$count - 1}] end] {
+      if {$count > 0} {
+        bypass $inst
+      }
+    }
+    if {$count > 0} {
+      estimate_parasitics -placement
+    }
+    incr total $count
+    puts [format "clock balance: %-4s chain %s of %d, %.3f ns over the target %.3f ns, %d removed" $domain \
+      [lindex $chain 0] [llength $chain] $excess $target $count]
+  }
+  puts [format "clock balance: %-4s target %.3f ns, mean %.3f ns, %d delay buffers removed" $domain $target \
+    [mean_arrival [lmap sink [tree_sinks $root_net {}] {lindex $sink 0}]] $total]
+}
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
 
 # common latency in shift mode
 # clk_scan reaches every register through the four root muxes, and the domains' trees below them differ by up to
@@ -183,7 +281,11 @@ foreach net [$block getNets] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] ||
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf_name [lindex [split [[$driver getInst] getName] /] end]
+  if {!([string match clkbuf_* $leaf_name] || [string match delaybuf_* $leaf_name]) ||
       [[$driver getInst] getPlacementStatus] ne "PLACED"} {
     continue
   }

@@ -42,9 +42,57 @@ proc move_to {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-set roots {}
+# scan clock at its pin
+# clk_scan is no clock in the flow's constraints until this step, so placement buffered its port (buf_4) and
+# repaired the wire to the four root muxes with more buf_4 cells, which took 1.7 ns at ss. Those buffers are taken
+# out; a pin buffer drives the net, and the tree builder builds the trunk to the muxes.
+set scan_port [$block findBTerm clk_scan]
+set scan_net [$scan_port getNet]
+set removed 0
+set pending [list $scan_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $scan_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    lappend pending $scan_net
+    break
+  }
+}
+puts "clock root: scan clock, $removed placement buffers removed"
+set scan_buffer [odb::dbInst_create $block $buffer_master clk_scan_pin_buffer]
+set scan_buffered [odb::dbNet_create $block clk_scan_buffered]
+$scan_buffered setSigType CLOCK
+foreach iterm [$scan_net getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_buffered
+}
+[$scan_buffer findITerm A] connect $scan_net
+[$scan_buffer findITerm X] connect $scan_buffered
+set pin_box [lindex [[lindex [$scan_port getBPins] 0] getBoxes] 0]
+move_to $scan_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# root muxes
+# The mux2_4 took 0.42 to 0.51 ns at ss behind the long pin wire (run M); the mux2_8 has the same function.
+set mux_master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+
+set roots [list $scan_buffer]
 foreach domain {core tx orx ring} {
   set mux [$block findInst u_${domain}_control/u_root_mux/u_cell]
+  $mux swapMaster $mux_master
   set port [$block findBTerm clk_$domain]
   set port_net [$port getNet]
 
@@ -92,6 +140,8 @@ foreach inst $roots {
 # The tree builder balances a clock's net only where the loaded constraints define the clock, so clk_scan is
 # defined here for the build. The groups keep the flow from timing scan against functional clocks through a mux.
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 set_clock_groups -physically_exclusive -group clk_scan -group {clk_core clk_tx clk_orx clk_ring}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

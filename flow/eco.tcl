@@ -27,38 +27,6 @@ set ::clock_split_prefix clkbuf_eco_split
 set ::clock_split_branches 0
 source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
 
-# drivers of wide nets whose routed slew is over the limit, upsized in their own family
-# Run M's state address bits (70 loads on a buf_4) reached 1.05 ns at ss against 0.75.
-set upsized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 9} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || ![string is double $slew] || $slew < 0.6} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-    continue
-  }
-  foreach larger {16 12 8 6 4 2} {
-    if {$larger > $size && [get_lib_cells -quiet */${family}_$larger] ne ""} {
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${family}_$larger] 0]
-      puts [format "eco: %s %s to %s_%d for %.3f ns on %d loads" [$inst getName] $master $family $larger $slew \
-        [expr {[llength [$net getITerms]] - 1}]]
-      incr upsized
-      break
-    }
-  }
-}
-puts "eco: $upsized drivers upsized for slew"
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -102,7 +70,6 @@ foreach net [dict values $touched] {
 puts "eco: [llength $moved] new or resized cells, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
 # The router can stop with DRT-1231 on a pin beside the patch. The nets of that cell lose their wires too and the
 # route is repeated, at most three times.
 set log $::env(LOG_DIR)/5_4_eco.log
@@ -126,7 +93,17 @@ for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_ec
     }
   }
 }
-check_antennas
+
+# antennas of the rerouted nets
+# A rerouted long net can break the rule again, and each repair needs another route, so up to three rounds.
+for {set round 1} {[set violations [check_antennas]] > 0 && $round <= 3} {incr round} {
+  puts "eco: antenna round $round, $violations nets"
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+if {$violations > 0} {
+  error "eco: $violations antenna nets after three rounds"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

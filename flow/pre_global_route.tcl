@@ -4,3 +4,4 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.35
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(TXIQ_ROOT)/flow/macro_pin_buffers.tcl
