@@ -165,7 +165,7 @@ placed-timing:
 signoff: final
 	status=0; \
 	$(SIGNOFF) --out build/signoff/txiq || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift scan-shift-bad four-state four-state-bad own-checks || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift scan-shift-bad four-state four-state-bad own-checks views views-bad || status=1; \
 	exit $$status
 
 test: ci
@@ -181,3 +181,4 @@ ci:
 	test -z "$$failed"
 include mk/gates.mk
 include mk/own.mk
+include mk/views.mk

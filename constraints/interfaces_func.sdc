@@ -50,7 +50,8 @@ set_max_delay 16.276 -ignore_clock_latency -from [get_ports stop_req_orx]
 # stop_req_orx has no hold relation to any clock
 set_false_path -hold -from [get_ports stop_req_orx]
 
-# por_n asserts asynchronously and is released by txiq_reset_sync in each domain; the bound keeps it within the shortest period
+# por_n asserts asynchronously and is released by txiq_reset_sync in each domain; the bound keeps it within the
+# shortest period
 set_max_delay 12.658 -ignore_clock_latency -from [get_ports por_n]
 # por_n has no hold relation to any clock
 set_false_path -hold -from [get_ports por_n]
@@ -87,26 +88,29 @@ set_max_delay 6.329 -ignore_clock_latency -from [get_clocks clk_core] -to [get_p
 set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_ports stop_ack_tx]
 set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_ports stop_ack_orx]
 
-# crossings: every transfer is a four-phase handshake whose data is held while the request is high, and every
-# request and acknowledge enters a two-stage txiq_sync, so each crossing needs only a bound on its skew of one
-# period of the faster clock and has no hold relation
+# crossings
+# Every transfer is a four-phase handshake whose data is held from one cycle before the request rises until the
+# acknowledge returns, and every request, acknowledge, toggle and running level enters a two-stage txiq_sync. A soft
+# reset or a lost-clock clear asserts asynchronously and is released by two edges of the receiving clock. Each path
+# between two clocks is therefore bounded to one period of the faster clock, without clock latency, so that held data
+# settles before the synchronized request takes it, and its hold check is cut because the clocks are asynchronous.
 
-# ring to core: configuration words and soft reset
+# ring to core: configuration words, status fetch, soft reset and the lost-clock clear of clk_core
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # ring to core: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# ring to transmit: configuration words and soft reset
+# ring to transmit: TX_CONFIG and soft reset
 set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_tx]
 # ring to transmit: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_tx]
 
-# ring to observation: configuration words and soft reset
+# ring to observation: ORX_CONFIG and soft reset
 set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_orx]
 # ring to observation: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_orx]
 
-# core to ring: status snapshot, configuration acknowledge and the core clock monitor
+# core to ring: status word and its acknowledge, configuration acknowledge and the clk_core monitor toggle
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # core to ring: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
@@ -121,32 +125,22 @@ set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_c
 # observation to ring: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_orx] -to [get_clocks clk_ring]
 
-# core to transmit: coefficient set from the sender's shadow and the capture start
+# core to transmit: coefficient set and its request, capture request and parameters, lost-clock clear of clk_tx
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
-# transmit to ring: configuration acknowledge
-set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_ring]
-# transmit to ring: asynchronous clocks, no hold relation
-set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_ring]
-
-# observation to ring: configuration acknowledge
-set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_clocks clk_ring]
-# observation to ring: asynchronous clocks, no hold relation
-set_false_path -hold -from [get_clocks clk_orx] -to [get_clocks clk_ring]
-
 # core to transmit: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tx]
 
-# core to observation: capture start
+# core to observation: capture request and parameters, lost-clock clear of clk_orx
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_orx]
 # core to observation: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_orx]
 
-# transmit to core: capture done, writer running, coefficient acknowledge and the clock monitor
+# transmit to core: capture done and interrupted, writer running, coefficient acknowledge, clk_tx monitor toggle
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
 # transmit to core: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_core]
 
-# observation to core: capture done, writer running and the clock monitor
+# observation to core: capture done and interrupted, writer running and the clk_orx monitor toggle
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_clocks clk_core]
 # observation to core: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_orx] -to [get_clocks clk_core]

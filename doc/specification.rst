@@ -3,9 +3,9 @@ Andong-TXIQ specification
 
 Andong-TXIQ corrects transmit IQ imbalance and LO leakage on the four chains of a 4T4R small-cell radio and
 estimates the corrections itself from a shared loopback receiver. It is one flat level, ``txiq``, in sky130hd,
-with about 37,000 standard cells and six SRAM macros. The ports, registers, resets and the stop and restart
-sequence are given in the interface chapter. The estimator and the delay aligner are specified in their own
-chapter.
+with six SRAM macros and about 49,000 standard cells after synthesis (see Size). The ports,
+registers, resets and the stop and restart sequence are given in the interface chapter. The estimator and the
+delay aligner are specified in their own chapter.
 
 Function
 --------
@@ -29,9 +29,108 @@ estimates, independent of the coefficients in force.
 
 The sizing parameter ``IMAGE_TAPS`` is 1 or 2. The trial synthesis gave 60,900 cells at two taps, with about
 7,700 cells per lane, so each tap costs about 15,500 cells across the four lanes. One tap comes nearest the
-planned 37,000 cells, and ``IMAGE_TAPS`` is therefore 1 in this implementation (the synthesis record in runs/).
-The RTL and the model support both values. The value is fixed by the build, and no register or status word
-reports it, so software takes it from this specification.
+planned 37,000 cells, and ``IMAGE_TAPS`` is therefore 1 in this implementation (run record "Trial synthesis:
+image taps and adder mapping"). The RTL and the model support both values. The value is fixed by the build, and
+no register or status word reports it, so software takes it from this specification.
+
+Size
+^^^^
+
+The planned size is about 49,000 standard cells after synthesis, with six SRAM macros. The first plan gave
+about 37,000, from the estimates in the last column below. At ``IMAGE_TAPS`` = 1 the lanes come in under their
+estimate, but the estimator needs about 21,000 cells against 8,500, for the reasons below, so the plan is
+corrected to the synthesized count of the frozen RTL, 49,157 cells. The counts are from the synthesis of run M,
+taken from Yosys's statistics of the design hierarchy in the flow's synthesis report (``synth_stat.txt``). Each
+unit is counted with its submodules and the wrappers of its macros (the read register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 15 15
+
+   * - Unit
+     - Instances
+     - Cells at synthesis
+     - First estimate
+   * - lanes
+     - ``u_lane0`` .. ``u_lane3`` (4,010, 3,993, 3,988, 4,035)
+     - 16,026
+     - 22,000
+   * - capture and alignment
+     - ``u_aligner`` (5,244), ``u_ref_writer``, ``u_obs_writer``, ``u_capture_reader``, the four capture
+       macro wrappers
+     - 7,523
+     - 3,000
+   * - estimator
+     - ``u_estimator`` (21,034), the state and weight macro wrappers
+     - 21,316
+     - 8,500
+   * - sequencer, ring and control
+     - ``u_sequencer``, ``u_ring``, ``u_coef_sender``, ``u_coef_receiver``, ``u_tx_config``, ``u_orx_config``,
+       the four domain controls, top level
+     - 4,292
+     - 3,500
+   * - total
+     -
+     - 49,157
+     - 37,000
+
+The lanes are 6,000 cells under their estimate because ``IMAGE_TAPS`` is 1. The estimator is 12,800 cells over
+its estimate, more than the whole excess of 12,157:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Part of ``u_estimator``
+     - Cells
+     - Contents
+   * - multiply-accumulate unit
+     - 9,081
+     - four 18 x 18 multipliers in carry-save form (1,393 each), 40-bit add, scaling, rounding and limiting
+   * - reciprocal unit
+     - 3,384
+     - normalisation of q, floating-point sum, seed table, two multipliers for the Newton step (646 and 664)
+   * - control and state
+     - 8,569
+     - 1,269 flip-flops, their hold multiplexers, the M step's source shift and saturation, the scale word, the
+       coefficient rounding and the issue schedule
+
+An update at one tap issues 28 complex products, each of four real 18 x 18 products, in 52 clk_core cycles. The
+next update of the same chain reads the M words that this one writes back, so the products cannot be spread over
+more cycles by pipelining, and the multiply-accumulate unit forms one whole complex product per cycle. With two
+multipliers each product would take two cycles, and the 28 products with the waits for the state reads, the
+reciprocal and the pipeline come to about 68 cycles, over the 64 allowed. At two taps the 43 products alone would
+take 86. The multiplicands are 18 bits because of the formats in the estimator chapter, and every product is
+exact. The flip-flops are mostly data: the nine-word M shift register (288), p and k (216), e, q and the operands
+(144), the samples (72), the read and write registers of both macros and the coefficient set.
+
+After placement and routing run M has 54,706 standard cells, not counting the 33,288 tap cells and the fill.
+The difference from synthesis is made of the cells that the flow adds and removes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cells
+     - Count
+   * - synthesis
+     - 49,157
+   * - synthesis buffers removed at floorplan and global placement
+     - -2,542
+   * - tie cells moved to their loads, 78 in place of 70
+     - +8
+   * - buffers (and one gate clone) of the repair of slew, capacitance, fanout and setup
+     - +5,309
+   * - port buffers
+     - +129
+   * - clock trees: buffers, dummy loads, balancing delay buffers, pin buffers, clk_scan delay cells
+     - +559
+   * - hold buffers
+     - +70
+   * - antenna diodes
+     - +2,016
+   * - placed, run M final
+     - 54,706
 
 Lane arithmetic
 ^^^^^^^^^^^^^^^
@@ -257,6 +356,59 @@ resume the lost indication is released through a two-stage synchronizer in the l
 detection time is detected in the same way, so its restart waits for the same 16 edges. The resulting delays
 are given with the stop and restart sequence in the interface chapter.
 
+Clock distribution
+^^^^^^^^^^^^^^^^^^
+
+Each functional clock enters at its pin, where a clkbuf_16 drives the wire to the domain's root. The root mux
+(mux2_8) and the root gate stand side by side at the centre of the domain's sinks. The gate takes the mux output
+directly, and the island takes its own branch from the mux output, so no cell stands in series between the mux
+and the gate. Below the gate the tree builder makes a tree of clkbuf_16 with leaves of up to 30 sinks within
+100 um. The units' own clock gates are sinks of that tree, and their registers are a tree of their own. The
+macros' clock pins are balanced with the register leaves of their domain.
+
+The tree builder balances the island, the macros and the units' subtrees against the registers with chains of
+delay buffers. After the tree, each chain keeps only the buffers that bring its subtree to the latest natural
+arrival of the domain, which is the mean arrival of a group of sinks less the delay buffers on its path. A leaf
+whose clock-pin slew exceeds 0.22 ns under the slow corner's estimate is split in two, and a leaf buffer more
+than 150 um from the centre of its sinks is moved there.
+
+In shift mode clk_scan enters at its pin through a clkbuf_16, and the tree builder makes the trunk to the A1
+inputs of the four root muxes. Delay cells on the A1 input of each faster domain bring the domains' mean shift
+arrivals within 0.12 ns of the slowest one. The tree below each mux is the functional one.
+
+The stage budget below holds at ss with extracted parasitics and the late derate. The total is the insertion
+delay target of 3.5 ns in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Budget at ss
+     - Plan
+   * - pin to root, func
+     - 0.55 ns/mm
+     - clk_core 0.87 mm, clk_tx 0.89 mm, clk_orx 0.31 mm, clk_ring 1.6 mm from pin to root
+   * - root mux
+     - 0.3 ns
+     - loaded by the gate and the island's first buffer only
+   * - root gate
+     - 0.4 ns
+     - loaded by the first buffers of the register and macro trees
+   * - tree below the gate
+     - 2.0 ns
+     - three to four levels of clkbuf_16 and the leaf, the units' gates included
+   * - clk_scan pin to the muxes
+     - 0.55 ns/mm
+     - about 1.1 mm from the north pin to the farthest mux (clk_orx)
+   * - skew within a domain
+     - 0.6 ns
+     - island, macros and units' subtrees within one delay buffer of the latest group mean
+
+The shift-mode insertion is the trunk plus the slowest domain's delay from its mux, so the trunk's budget comes
+out of the functional stages. At the delays of run M (mux 0.42 to 0.51 ns, gate 0.46 to 0.58 ns at ss) the
+stages already exceed their budgets, which is recorded with each run.
+
 Resets
 ^^^^^^
 
@@ -285,8 +437,9 @@ Modes
 
 Full scan uses sdfrtp flip-flops where a register has a reset and sdfxtp where it has none. The nine chains
 never cross a domain, are stitched by location after global placement and never end on the first stage of a
-synchronizer. In shift mode clk_scan reaches the four muxes through a balanced trunk, and the tree below each
-mux is built to one common latency, with the small domains padded at their roots (DR-12).
+synchronizer. In shift mode clk_scan reaches the four muxes through a balanced trunk, and the faster domains
+are padded on their muxes' clk_scan inputs to one common mean latency, which leaves the functional latency as
+it is (DR-12).
 
 Crossings
 ---------
@@ -339,8 +492,132 @@ is held stable while it crosses. Each crossing signal enters its receiving domai
      - stop request
      - ``txiq_sync``
 
-In the constraints every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` to one period of
-the faster clock and freed from hold, each with its reason.
+Crossing exceptions
+^^^^^^^^^^^^^^^^^^^
+
+The timing exceptions of the design are all in the ``func`` constraints. The ``shift`` constraints have none,
+because clk_scan is their only clock. Every path between two functional clocks is bounded by ``set_max_delay
+-ignore_clock_latency`` to one period of the faster clock, and its hold check is cut by ``set_false_path
+-hold``. The bound holds because the data of every transfer is held from one cycle before its request rises
+until the acknowledge returns, and every request, acknowledge, monitor toggle and running level enters a
+two-stage ``txiq_sync``. Held data that arrives within one period of the faster clock is therefore stable before
+the synchronized request takes it. A soft reset or a lost-clock clear asserts asynchronously and is released by
+two edges of the receiving clock. Clock latency is left out of the bounds and the hold checks are cut, because
+no edge of one clock has a fixed time relation to an edge of another. The asynchronous ports are bounded in the
+same way against the clock that receives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 13 10 10 54
+
+   * - From
+     - To
+     - Max delay (ns)
+     - Hold
+     - Paths and reason
+   * - clk_ring
+     - clk_core
+     - 12.658
+     - cut
+     - Configuration words and STATUS_SELECT, held while their requests cross through ``txiq_sync``. The
+       CONTROL soft reset and the lost-clock clear of clk_core, which assert asynchronously.
+   * - clk_ring
+     - clk_tx
+     - 16.276
+     - cut
+     - TX_CONFIG, held while its request crosses through ``txiq_sync``, and the soft reset of clk_tx.
+   * - clk_ring
+     - clk_orx
+     - 16.276
+     - cut
+     - ORX_CONFIG, held while its request crosses through ``txiq_sync``, and the soft reset of clk_orx.
+   * - clk_core
+     - clk_ring
+     - 12.658
+     - cut
+     - The status word, held while its acknowledge crosses through ``txiq_sync``. The configuration
+       acknowledge and the clk_core monitor toggle, each into a ``txiq_sync``.
+   * - clk_tx
+     - clk_ring
+     - 16.276
+     - cut
+     - The configuration acknowledge, into a ``txiq_sync``.
+   * - clk_orx
+     - clk_ring
+     - 16.276
+     - cut
+     - The configuration acknowledge, into a ``txiq_sync``.
+   * - clk_core
+     - clk_tx
+     - 12.658
+     - cut
+     - The coefficient set in the sender's shadow and the capture parameters, held while their requests
+       cross through ``txiq_sync``. The lost-clock clear of clk_tx, which asserts asynchronously.
+   * - clk_core
+     - clk_orx
+     - 12.658
+     - cut
+     - The capture parameters, held while the capture request crosses through ``txiq_sync``. The lost-clock
+       clear of clk_orx, which asserts asynchronously.
+   * - clk_tx
+     - clk_core
+     - 12.658
+     - cut
+     - Capture done and interrupted, the writer's running level, the coefficient acknowledge and the clk_tx
+       monitor toggle, each into a ``txiq_sync``.
+   * - clk_orx
+     - clk_core
+     - 12.658
+     - cut
+     - Capture done and interrupted, the writer's running level and the clk_orx monitor toggle, each into a
+       ``txiq_sync``.
+   * - ``stop_req_core``
+     - clk_core
+     - 12.658
+     - cut
+     - An asynchronous request into the first stage of a ``txiq_sync``, with its wire to that stage bounded to
+       one period. Its input delay names clk_core only so that the bound is a constrained path.
+   * - ``stop_req_tx``
+     - clk_tx
+     - 16.276
+     - cut
+     - As ``stop_req_core``, in clk_tx.
+   * - ``stop_req_orx``
+     - clk_orx
+     - 16.276
+     - cut
+     - As ``stop_req_core``, in clk_orx.
+   * - ``por_n``
+     - every domain
+     - 12.658
+     - cut
+     - Asserts asynchronously and is released by ``txiq_reset_sync`` in each domain. The bound is the
+       shortest period.
+   * - clk_core
+     - ``stop_ack_core``
+     - 6.329
+     - no check
+     - Read asynchronously by the stop sequencer outside. Half the period from the launching register,
+       without the insertion delay, which that reader does not see.
+   * - clk_tx
+     - ``stop_ack_tx``
+     - 8.138
+     - no check
+     - As ``stop_ack_core``, half the clk_tx period.
+   * - clk_orx
+     - ``stop_ack_orx``
+     - 8.138
+     - no check
+     - As ``stop_ack_core``, half the clk_orx period.
+
+The constraints have no multicycle path and no clock groups. There is no exception between clk_tx and
+clk_orx, because no path joins them (sign-off crossing check, run M). The only exceptions inside one clock are the hold cuts on ``stop_req_core``,
+``stop_req_tx`` and ``stop_req_orx``. Each of these ports is asynchronous and drives only the first stage of a
+``txiq_sync`` in its own domain, which the sign-off crossing check confirmed on run M. A hold miss there can
+only move the request by one edge of that clock, which the stop sequence absorbs because the integrator waits for
+``stop_ack``. The clock-tree step of the flow defines clk_scan beside the functional clocks and declares the two
+groups physically exclusive, to keep scan from being timed against them through the root muxes. That declaration
+is not part of either mode's constraints.
 
 Floorplan
 ---------
@@ -400,6 +677,44 @@ Budgets
 
 The SRAMs have typical Liberty only, so every timing figure through them is an estimate and carries a 10%
 derate.
+
+Idle power
+^^^^^^^^^^
+
+The idle-power target compares the standard-cell power of two testbench runs on the routed netlist, each over a
+window in which its conditions hold throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Condition
+     - Full load
+     - Idle
+   * - run
+     - sustained workload (``+test=workload``)
+     - idle (``+test=idle``)
+   * - carrier
+     - on: ``tx_in_valid`` high for at least 99% of the window
+     - off: clk_tx stopped, at most 2 edges in the window
+   * - estimator
+     - ``est_busy`` high for at least 99% of the window
+     - ``est_busy`` high for at most 1% of the window
+   * - clocks at the pins
+     - clk_core, clk_tx, clk_orx and clk_ring, each with at least 99% of the edges of its period
+     - clk_core, clk_orx and clk_ring, each with at least 99% of the edges of its period
+   * - window
+     - opens 12,000 clk_core cycles after estimation starts on all four chains and closes when chains 0 and 1
+       have each received a new coefficient set
+     - opens 200 clk_core cycles after clk_tx has stopped with the estimator done, and closes after eight ring
+       writes and reads
+
+Standard-cell power is the total less the SRAM macros, at tt (25 C, 1.80 V) with the extracted parasitics of the
+routed design. The activity of every cell pin comes from a zero-delay simulation of the routed netlist with the
+testbench over the window, so clock trees and gates count at the rate at which they toggle, and glitches are left
+out. Activity propagated from the registers alone is not used, because it takes the inputs of every gate as
+independent and overstates the adder and multiplier trees several times. Idle power must be at most 15% of full
+load.
 
 RTL freeze
 ^^^^^^^^^^

@@ -75,10 +75,102 @@ foreach domain {core tx orx} {
 }
 estimate_parasitics -placement
 
+# units' gates near the top of the tree
+# The tree builder hangs a unit's gate among the macro leaves (run N: the estimator's FIFO gate two levels below
+# the root gate), so its registers set the domain's target and every other branch was padded by 0.3 ns to them.
+# Each unit's gate takes its clock from the first buffer below its root gate.
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]] || [string match *u_root_gate* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set passed {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend passed [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $passed] < 2} {
+    continue
+  }
+  set top [[[lindex $passed end] findITerm X] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $top
+  foreach buffer [lrange $passed 0 end-1] {
+    if {[llength [[[$buffer findITerm X] getNet] getITerms]] == 1} {
+      odb::dbNet_destroy [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+    }
+  }
+  puts "clock balance: [$inst getName] takes its clock from [$top getName], [expr {[llength $passed] - 1}] buffers passed"
+}
+estimate_parasitics -placement
+
+# leaf buffers beside their registers
+# Where macros stand between a branch point and its registers, the tree builder leaves the leaf buffer at the
+# branch point and the leaf net runs 700 um to its registers (run L: 268 ps of clock slew at tt on the ORX input
+# registers). Each leaf buffer that stands over 150 um from the centre of its registers is moved to that centre;
+# the placement step after this one legalizes it.
+set pulled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf_name [lindex [split [[$driver getInst] getName] /] end]
+  if {!([string match clkbuf_* $leaf_name] || [string match delaybuf_* $leaf_name]) ||
+      [[$driver getInst] getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact {CLK clk0 clk1} [[$iterm getMTerm] getName]] < 0 || [string match *dlclkp* [[$inst getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+  set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] bx by
+  if {abs($bx - $x) + abs($by - $y) > 150000} {
+    puts [format "clock balance: %s moved %.0f um to its %d registers" [$buffer getName] \
+      [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}] [llength $xs]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr pulled
+  }
+}
+puts "clock balance: $pulled leaf buffers moved"
+estimate_parasitics -placement
+
+source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
+estimate_parasitics -placement
+
 # delay chains
 # The tree builder balances the island, the macros and the gated subtrees with chains of delay buffers, and
-# overshoots at ss (run M: the island of clk_core behind 12 of them, 4.58 ns). Every sink's natural arrival is its
-# arrival less the delay buffers on its path. The target of a domain is the latest mean natural arrival over the
+# overshoots at ss (run M: the island of clk_core behind 12 of them, 4.58 ns). The root buffer of each register
+# tree, which only repeats the gate's output, counts as one of them. Every sink's natural arrival is its arrival
+# less the delay buffers on its path. The target of a domain is the latest mean natural arrival over the
 # groups of sinks that share their delay buffers. Each chain, from the root down, loses the buffers that bring the
 # earliest group below it closest to that target.
 proc tree_sinks {net path} {
@@ -99,7 +191,8 @@ proc tree_sinks {net path} {
       }
     } elseif {[string match *clkbuf* $master] || [string match *clkdlybuf* $master] || [string match *__buf_* $master]} {
       set below $path
-      if {[string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
+      set leaf_name [lindex [split [$inst getName] /] end]
+      if {[string match delaybuf_* $leaf_name] || [string match clkbuf_regs_* $leaf_name]} {
         lappend below $inst
       }
       lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet] $below]
@@ -270,58 +363,3 @@ foreach domain {core tx orx ring} {
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
-# leaf buffers beside their registers
-# Where macros stand between a branch point and its registers, the tree builder leaves the leaf buffer at the
-# branch point and the leaf net runs 700 um to its registers (run L: 268 ps of clock slew at tt on the ORX input
-# registers). Each leaf buffer that stands over 150 um from the centre of its registers is moved to that centre;
-# the placement step after this one legalizes it.
-set pulled 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set leaf_name [lindex [split [[$driver getInst] getName] /] end]
-  if {!([string match clkbuf_* $leaf_name] || [string match delaybuf_* $leaf_name]) ||
-      [[$driver getInst] getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[lsearch -exact {CLK clk0 clk1} [[$iterm getMTerm] getName]] < 0 || [string match *dlclkp* [[$inst getMaster] getName]]} {
-      set leaf 0
-      break
-    }
-    set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {!$leaf || [llength $xs] == 0} {
-    continue
-  }
-  set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
-  set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
-  set buffer [$driver getInst]
-  lassign [$buffer getLocation] bx by
-  if {abs($bx - $x) + abs($by - $y) > 150000} {
-    puts [format "clock balance: %s moved %.0f um to its %d registers" [$buffer getName] \
-      [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}] [llength $xs]]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr pulled
-  }
-}
-puts "clock balance: $pulled leaf buffers moved"
-estimate_parasitics -placement
-
-source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
-estimate_parasitics -placement

@@ -74,6 +74,32 @@ foreach net [$block getNets] {
   if {($branches == 0 && [llength $registers] < 2) || ($branches > 0 && !$::clock_split_branches)} {
     continue
   }
+  # macro clock pins stand hundreds of microns apart, so each gets a buffer of its own beside the pin
+  set macros {}
+  foreach iterm $registers {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros $iterm
+    }
+  }
+  if {$branches > 0 && [llength $macros] > 1 && [llength $macros] == [llength $registers]} {
+    foreach iterm $macros {
+      set name ${::clock_split_prefix}_$split
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm X] connect $output
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "clock balance: %s over %.3f ns, macro pin %s/%s on %s" [$net getName] $slew_limit \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name]
+      incr split
+    }
+    continue
+  }
   set name ${::clock_split_prefix}_$split
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set output [odb::dbNet_create $block ${name}_net]

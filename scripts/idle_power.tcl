@@ -1,8 +1,10 @@
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(TXIQ_CORNER)
-set activity_dir $::env(TXIQ_ACTIVITY)
 set limit_pct 15.0
-set min_annotated 0.95
+set min_annotated 0.99
+set min_fraction 0.99
+set max_idle_fraction 0.01
+set max_stopped_edges 2
 
 # design at one corner
 read_liberty $lib_dir/sky130_fd_sc_hd__${corner}.lib
@@ -22,128 +24,105 @@ if {$::env(TXIQ_SPEF) ne ""} {
   set parasitics "placement estimate"
 }
 
-proc read_activity {path} {
-  set table [dict create]
+# activity table of one run: its window, then the top-level nets and the cell pins of the gate simulation
+proc read_activity {path table_name} {
+  upvar $table_name table
+  array unset table
   set file [open $path]
   gets $file header
   while {[gets $file line] >= 0} {
-    dict set table [lindex $line 0] [lrange $line 1 2]
+    lassign $line kind name density duty
+    set table($kind,$name) [list $density $duty]
   }
   close $file
-  return [list [lrange $header 2 3] $table]
+  return [lrange $header 2 3]
 }
 
-# netlist names of the simulated bits
-# Synthesis names a flip-flop after its register bit with the cell type appended (u_lane0/history_q[3]$_DFF_PN0_)
-# and joins generate scopes with a dot, while the SAIF nests every scope.
-proc activity_key {name} {
-  regsub {\$.*$} $name {} name
-  return [string map {. /} $name]
+# signal pins of every cell, by name without escapes as the simulation writes them
+set design_pins [dict create]
+foreach pin [get_pins -hierarchical *] {
+  dict set design_pins [string map {\\ {}} [get_full_name $pin]] $pin
 }
-
-set flops {}
-foreach cell [all_registers -edge_triggered -cells] {
-  if {![string match sky130_sram_* [get_property $cell ref_name]]} {
-    lappend flops $cell
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_clocks -quiet [get_full_name $port]] eq ""} {
+    lappend data_inputs $port
   }
-}
-set kit_cells [get_cells -hierarchical -filter "ref_name=~sky130_fd_sc_hd__sdlclkp_* || ref_name=~sky130_sram_*"]
-foreach cell [get_cells -hierarchical -filter "ref_name=~sky130_fd_sc_hd__mux2_*"] {
-  if {[string match */u_root_mux/u_cell [get_full_name $cell]]} {
-    lappend kit_cells $cell
-  }
-}
-
-# flip-flop names in the simulation
-# Synthesis keeps some register arrays as memory words of several elements, so that u_estimator/fifo_q[1][33] is
-# bit 1 of element 3. Such an array is renamed when its words are a whole multiple of the simulated element.
-proc flop_keys {flops table} {
-  set keys [dict create]
-  set word_bits [dict create]
-  foreach cell $flops {
-    set key [activity_key [get_full_name $cell]]
-    dict set keys $cell $key
-    if {![dict exists $table $key] && [regexp {^(.*)\[(\d+)\]\[(\d+)\]$} $key -> base word bit]} {
-      dict set word_bits $base 0
-    }
-  }
-  foreach cell $flops {
-    if {[regexp {^(.*)\[(\d+)\]\[(\d+)\]$} [dict get $keys $cell] -> base word bit]
-        && [dict exists $word_bits $base] && $bit >= [dict get $word_bits $base]} {
-      dict set word_bits $base [expr {$bit + 1}]
-    }
-  }
-  dict for {base bits} $word_bits {
-    set pattern "[string map {\[ \\\[ \] \\\] * \\* ? \\?} $base]\\\[0\\\]\\\[*\\\]"
-    set element_bits [llength [dict keys $table $pattern]]
-    if {$element_bits == 0 || $bits <= $element_bits || $bits % $element_bits != 0} {
-      continue
-    }
-    set per_word [expr {$bits / $element_bits}]
-    puts "$base: $per_word elements of $element_bits bits in each synthesized word"
-    foreach cell $flops {
-      if {[regexp {^(.*)\[(\d+)\]\[(\d+)\]$} [dict get $keys $cell] -> name word bit] && $name eq $base} {
-        set element [expr {$word * $per_word + $bit / $element_bits}]
-        dict set keys $cell "$base\[$element\]\[[expr {$bit % $element_bits}]\]"
-      }
-    }
-  }
-  return $keys
 }
 
 # annotation of one run
-# Register outputs, the outputs of the kit cells that the RTL instantiates, and the input ports take the simulated
-# toggle rate and duty. Clock trees and logic follow by propagation from these, so a closed root gate stops its tree.
-proc annotate {table keys} {
-  global kit_cells
-  set annotated 0
+# Every cell pin takes its simulated toggle rate and duty, so nothing is propagated through the logic. Pins that
+# the simulation does not name keep no value from the run before.
+set annotated_pins {}
+proc annotate {table_name} {
+  upvar $table_name table
+  global design_pins data_inputs annotated_pins
+  if {$annotated_pins ne ""} {
+    unset_power_activity -pins $annotated_pins
+  }
+  set annotated_pins {}
   set missing {}
-  dict for {cell key} $keys {
-    if {[dict exists $table $key]} {
-      lassign [dict get $table $key] density duty
-      set_power_activity -pins [get_pins -of_objects $cell -filter "lib_pin_name==Q"] -density $density -duty $duty
-      incr annotated
-    } else {
-      lappend missing [get_full_name $cell]
-    }
-  }
-  foreach cell $kit_cells {
-    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-      set key [activity_key [get_full_name $pin]]
-      if {![dict exists $table $key]} {
-        error "no activity for [get_full_name $pin]"
-      }
-      lassign [dict get $table $key] density duty
+  dict for {key pin} $design_pins {
+    if {[info exists table(pin,$key)]} {
+      lassign $table(pin,$key) density duty
       set_power_activity -pins $pin -density $density -duty $duty
+      lappend annotated_pins $pin
+    } else {
+      lappend missing $key
     }
   }
-  foreach port [all_inputs] {
+  foreach port $data_inputs {
     set key [get_full_name $port]
-    if {![dict exists $table $key]} {
+    if {![info exists table(net,$key)]} {
       error "no activity for input $key"
     }
-    lassign [dict get $table $key] density duty
+    lassign $table(net,$key) density duty
     set_power_activity -input_ports $port -density $density -duty $duty
   }
-  return [list $annotated $missing]
+  return $missing
 }
 
 set failed 0
 
 # conditions of each run in its window
-proc check_conditions {run window table} {
-  global failed
-  set window_ns [expr {[lindex $window 1] - [lindex $window 0]}]
-  set tx_edges [expr {[lindex [dict get $table clk_tx] 0] * $window_ns}]
-  set ring_edges [expr {[lindex [dict get $table clk_ring] 0] * $window_ns}]
-  set estimator_busy [lindex [dict get $table u_estimator/est_busy] 1]
-  if {$run eq "idle"} {
-    set met [expr {$tx_edges <= 2 && $ring_edges > 0 && $estimator_busy <= 0.01}]
-  } else {
-    set met [expr {$tx_edges > 0 && $ring_edges > 0 && $estimator_busy > 0}]
+proc net_activity {table_name name} {
+  upvar $table_name table
+  if {![info exists table(net,$name)]} {
+    error "no activity for net $name"
   }
-  puts [format "%s %s window: clk_tx %.0f edges, clk_ring %.0f edges, estimator busy %.1f%% of the window" \
-    [expr {$met ? "PASS" : "FAIL"}] $run $tx_edges $ring_edges [expr {100.0 * $estimator_busy}]]
+  return $table(net,$name)
+}
+
+proc check_conditions {run window table_name} {
+  upvar $table_name table
+  global failed min_fraction max_idle_fraction max_stopped_edges
+  set window_ns [expr {[lindex $window 1] - [lindex $window 0]}]
+  set running {clk_core clk_orx clk_ring}
+  if {$run eq "workload"} {
+    lappend running clk_tx
+  }
+  set met 1
+  set notes {}
+  foreach clock {clk_core clk_tx clk_orx clk_ring} {
+    set edges [expr {[lindex [net_activity table $clock] 0] * $window_ns}]
+    set expected [expr {2.0 * $window_ns / [get_property [get_clocks $clock] period]}]
+    lappend notes [format "%s %.0f of %.0f edges" $clock $edges $expected]
+    if {$clock in $running && $edges < $min_fraction * $expected} {
+      set met 0
+    }
+    if {$clock ni $running && $edges > $max_stopped_edges} {
+      set met 0
+    }
+  }
+  set valid [lindex [net_activity table tx_in_valid] 1]
+  set busy [lindex [net_activity table est_busy] 1]
+  if {$run eq "workload"} {
+    set met [expr {$met && $valid >= $min_fraction && $busy >= $min_fraction}]
+  } else {
+    set met [expr {$met && $busy <= $max_idle_fraction}]
+  }
+  puts [format "%s %s window: %s, tx_in_valid high %.1f%%, estimator busy %.1f%% of the window" \
+    [expr {$met ? "PASS" : "FAIL"}] $run [join $notes ", "] [expr {100.0 * $valid}] [expr {100.0 * $busy}]]
   if {!$met} {
     set failed 1
   }
@@ -151,21 +130,21 @@ proc check_conditions {run window table} {
 
 # power of each run
 set scene [sta::cmd_scene]
+set files [dict create workload $::env(TXIQ_WORKLOAD) idle $::env(TXIQ_IDLE)]
 foreach run {workload idle} {
-  lassign [read_activity $activity_dir/$run.activity] window table
-  if {$run eq "workload"} {
-    set keys [flop_keys $flops $table]
-  }
-  lassign [annotate $table $keys] annotated missing
-  check_conditions $run $window $table
-  set fraction [expr {double($annotated) / [llength $flops]}]
-  puts [format "%s: window %s to %s ns, %d of %d flip-flops annotated (%.1f%%)" $run {*}$window \
-    $annotated [llength $flops] [expr {100.0 * $fraction}]]
+  set path [dict get $files $run]
+  set window [read_activity $path table]
+  set missing [annotate table]
+  check_conditions $run $window table
+  set count [dict size $design_pins]
+  set fraction [expr {double($count - [llength $missing]) / $count}]
+  puts [format "%s: %s, window %s to %s ns, %d of %d cell pins annotated (%.2f%%)" $run [file tail $path] \
+    {*}$window [expr {$count - [llength $missing]}] $count [expr {100.0 * $fraction}]]
   foreach name [lrange $missing 0 19] {
     puts "  not in the simulation: $name"
   }
   if {$fraction < $min_annotated} {
-    puts [format "FAIL %s: %.1f%% of the flip-flops annotated, below %.0f%%" $run \
+    puts [format "FAIL %s: %.2f%% of the cell pins annotated, below %.0f%%" $run \
       [expr {100.0 * $fraction}] [expr {100.0 * $min_annotated}]]
     set failed 1
   }

@@ -214,6 +214,23 @@
     real hold;
     bit ok;
     int per_gap;
+    realtime req_at[$];
+    realtime ack_fall_at[$];
+    longint ack_rise_edge[$];
+    coef_t chain_history[4][$];
+    int sets_seen[4];
+    bit watching;
+    longint first;
+    longint last;
+    logic [96:0] o;
+    logic [96:0] x;
+    logic [96:0] p;
+    bit is_old;
+    bit is_new;
+    bit old_seen;
+    bit hit;
+    int met;
+    int met_by_domain[3];
     watchdog_ns = 1.5e6;
     short_settings(32);
     set_tol_w = 1000.0;
@@ -226,6 +243,37 @@
       order[i] = order[k];
       order[k] = swap;
     end
+
+    // stop edges and each chain's reported sets, for the stops that meet a transfer
+    watching = 1;
+    for (int c = 0; c < 4; c++) begin
+      chain_history[c].push_back(cur_set[c]);
+      sets_seen[c] = chain_sets[c];
+    end
+    fork
+      while (watching) begin
+        @(posedge stop_req_core or posedge stop_req_tx or posedge stop_req_orx);
+        req_at.push_back($realtime);
+      end
+      while (watching) begin
+        @(posedge stop_ack_core or posedge stop_ack_tx or posedge stop_ack_orx);
+        ack_rise_edge.push_back(tx_edge);
+      end
+      while (watching) begin
+        @(negedge stop_ack_core or negedge stop_ack_tx or negedge stop_ack_orx);
+        ack_fall_at.push_back($realtime);
+      end
+      while (watching) begin
+        @(negedge clk_ring);
+        for (int c = 0; c < 4; c++) begin
+          if (chain_sets[c] != sets_seen[c]) begin
+            sets_seen[c] = chain_sets[c];
+            chain_history[c].push_back(chain_last_reported[c]);
+          end
+        end
+      end
+    join_none
+
     start = core_cycles;
     for (int i = 0; i < 60; i++) begin
       dom = order[i];
@@ -253,6 +301,58 @@
     $display("FIGURE stop_transfers %0d", w[15:0]);
     if (w[15:0] < 4) fail($sformatf("only %0d coefficient transfers during the stop test", w[15:0]));
     final_checks();
+    watching = 0;
+
+    // stops that met a transfer
+    // A stop counts when tx_out shows a chain taking its next set at a clk_tx edge after stop_req rose and no
+    // later than the fall of stop_ack, or for clk_tx the edge after it, at which a set that waited is copied.
+    // Only a sample that fits the earlier set alone and a later one that fits the next set alone pin that edge,
+    // and with clk_tx gated only samples wholly before the acknowledge or wholly after the restart are used.
+    met = 0;
+    met_by_domain = '{0, 0, 0};
+    if (req_at.size() != 60 || ack_rise_edge.size() != 60 || ack_fall_at.size() != 60)
+      fail($sformatf("stop edges seen: %0d requests, %0d acknowledges, %0d releases for 60 stops", req_at.size(),
+                     ack_rise_edge.size(), ack_fall_at.size()));
+    for (int i = 0; i < 60 && i < req_at.size() && i < ack_fall_at.size() && i < ack_rise_edge.size(); i++) begin
+      dom = order[i];
+      first = ack_rise_edge[i];
+      while (first > 1 && tx_time[hist_index(first)] > req_at[i]) first--;
+      first++;
+      last = ack_rise_edge[i];
+      while (last < tx_edge && tx_time[hist_index(last + 1)] <= ack_fall_at[i]) last++;
+      if (dom == DOM_TX) last++;
+      if (tx_edge - (first - 4) >= HIST || last + 3 > tx_edge) begin
+        note($sformatf("stop %0d of %s is out of the transmit history and is not judged", i, dom_name(dom)));
+        continue;
+      end
+      hit = 0;
+      for (int c = 0; c < 4 && !hit; c++) begin
+        for (int j = 0; j + 1 < chain_history[c].size() && !hit; j++) begin
+          if (chain_history[c][j] == chain_history[c][j + 1]) continue;
+          old_seen = 0;
+          for (longint t = first + 2; t <= last + 3 && !hit; t++) begin
+            if (dom == DOM_TX && t > ack_rise_edge[i] && t < last + 3) continue;
+            o = out_hist[hist_index(t)];
+            x = in_hist[hist_index(t - 3)];
+            p = in_hist[hist_index(t - 4)];
+            if (!o[96] || !x[96]) continue;
+            is_old = lane_eval(x[24*c+:24], p[24*c+:24], chain_history[c][j]) == o[24*c+:24];
+            is_new = lane_eval(x[24*c+:24], p[24*c+:24], chain_history[c][j + 1]) == o[24*c+:24];
+            if (is_old && !is_new) old_seen = 1;
+            if (is_new && !is_old && old_seen) hit = 1;
+          end
+          if (hit) note($sformatf("stop %0d of %s met the transfer of set %s to chain %0d", i, dom_name(dom),
+                                  coef_text(chain_history[c][j + 1]), c));
+        end
+      end
+      if (hit) begin
+        met++;
+        met_by_domain[dom]++;
+      end
+    end
+    $display("FIGURE stop_met_transfers %0d", met);
+    note($sformatf("stops that met a transfer: clk_core %0d, clk_tx %0d, clk_orx %0d", met_by_domain[DOM_CORE],
+                   met_by_domain[DOM_TX], met_by_domain[DOM_ORX]));
   endtask
 
   bit side_done = 0;

@@ -13,6 +13,8 @@ WINDOWS = {
     "idle": ("idle_start_ns", "idle_end_ns"),
 }
 
+SCOPE = ["txiq_power_tb", "u_bench", "dut"]
+
 
 def bench_arguments(design, run):
     for entry in design["bench"]["plusargs"]:
@@ -32,10 +34,14 @@ def figures(text):
     return {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)$", text, re.M)}
 
 
-def read_saif(path, scope):
+# nets of the netlist's top level, and the ports of each cell instance under it
+# The simulation is of the gate netlist, so every scope one level below the design is a cell, and its nets are the
+# cell's pins and the wires inside the kit's model. Scopes further down are inside the models and are skipped.
+def read_saif(path):
     stack = []
     in_net = False
     nets = {}
+    pins = {}
     duration = None
     for line in open(path):
         text = line.strip()
@@ -54,12 +60,17 @@ def read_saif(path, scope):
             match = re.match(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)$", text)
             if not match:
                 sys.exit(f"activity: unexpected SAIF line: {text}")
-            path_names = stack[len(scope):] + [match.group(1).replace("\\", "")]
-            if stack[: len(scope)] == scope:
-                nets["/".join(path_names)] = (int(match.group(4)), int(match.group(3)))
+            if stack[: len(SCOPE)] != SCOPE:
+                continue
+            name = match.group(1).replace("\\", "")
+            counts = (int(match.group(4)), int(match.group(3)))
+            if len(stack) == len(SCOPE):
+                nets[name] = counts
+            elif len(stack) == len(SCOPE) + 1:
+                pins[f"{stack[-1]}/{name}"] = counts
     if stack or duration is None:
         sys.exit(f"activity: {path} is incomplete")
-    return nets
+    return nets, pins
 
 
 def main():
@@ -92,17 +103,21 @@ def main():
     if figures(text).get(start_name) != start:
         sys.exit(f"activity: the second {args.run} run is not the same as the first")
 
-    # toggles and high time of every bit under the design
+    # toggle rate per ns and duty of every top-level net and cell pin
     # T0 also counts the time before the dump, so the high time alone gives the duty.
-    nets = read_saif(saif, ["txiq_power_tb", "u_bench", "dut"])
+    nets, pins = read_saif(saif)
+    if not pins:
+        sys.exit(f"activity: {saif} has no cell under {'/'.join(SCOPE)}")
     window_ns = end - start
     table = args.out / f"{args.run}.activity"
     with open(table, "w") as out:
         out.write(f"window {args.run} {start} {end}\n")
-        for name in sorted(nets):
-            toggles, high_ps = nets[name]
-            out.write(f"{name} {toggles / window_ns:.6g} {min(1.0, high_ps / 1000.0 / window_ns):.4f}\n")
-    print(f"{args.run}: {start} to {end} ns, {len(nets)} bits written to {table}")
+        for kind, entries in (("net", nets), ("pin", pins)):
+            for name in sorted(entries):
+                toggles, high_ps = entries[name]
+                duty = min(1.0, high_ps / 1000.0 / window_ns)
+                out.write(f"{kind} {name} {toggles / window_ns:.6g} {duty:.4f}\n")
+    print(f"{args.run}: {start} to {end} ns, {len(nets)} nets and {len(pins)} cell pins written to {table}")
 
 
 if __name__ == "__main__":
