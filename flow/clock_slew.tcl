@@ -41,7 +41,10 @@ proc centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-set slew_limit 0.22
+if {![info exists ::clock_slew_limit]} {
+  set ::clock_slew_limit 0.22
+}
+set slew_limit $::clock_slew_limit
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set split 0

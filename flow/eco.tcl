@@ -5,15 +5,25 @@ set block [ord::get_db_block]
 # timing from the routed wires, extracted in the session before
 # With the extraction in this session, the round's detailed route stopped with DRT-1010 (non-orthogonal wires) on
 # run F, so the extraction has a session of its own.
-set ::clock_tree_built 1
-read_sdc $::env(TXIQ_SDC)
+# The router's SDC already holds the flow's constraints with the scan ports' shift-mode delays. Reading the flow's
+# SDC again on top of it crashed the timer (run O, signal 11 in enqueueRefPinInputDelays).
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 
 # cells as routed, to find the nets that the round touches
+# The connections count too: repair_timing swaps the inputs of commutative gates, which leaves a cell in place
+# with a routed wire on the wrong pin (run M's ECO: u_aligner/net8128 open).
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 remove_fillers
@@ -25,7 +35,52 @@ set ::clock_split_prefix clkbuf_eco_split
 # A buffer added on a routed branch net left the branch driver's pin without an access point (DRT-1231, run M),
 # so on a routed database only leaves are split.
 set ::clock_split_branches 0
+# On the routed database only leaves well over the tree step's limit are split: moving a routed leaf buffer left its
+# input without an access point (DRT-0073, run O), while sign-off had passed run O's clock-pin slew at tt.
+set ::clock_slew_limit 0.26
 source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
+
+# drivers of nets over the slew limit, upsized in their own family
+# The antenna diodes come after the slew repair of global routing, so a net with diodes can end over the SDC's
+# 0.75 ns at ss (run O: 14 pins, worst 0.906 ns). Their drivers go up in size until the slew is met.
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1 || [catch {get_property $pin slew_max} slew]} {
+      continue
+    }
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst < 0.7} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+    continue
+  }
+  foreach larger {2 4 6 8 12 16} {
+    if {$larger >= 2 * $size && [get_lib_cells -quiet */${family}_$larger] ne ""} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${family}_$larger] 0]
+      puts [format "eco: %s %s to %s_%d for %.3f ns on %d loads" [$inst getName] $master $family $larger $worst \
+        [expr {[llength [$net getITerms]] - 1}]]
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: $upsized drivers upsized for slew"
 
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -52,7 +107,7 @@ foreach inst $locked {
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -81,7 +81,7 @@ The locked limits plan 74,000 cells where the specification gives about 37,000; 
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, floorplan, clock-root and ECO scripts |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, skew, utilization, idle power |
 | `signoff/` | sign-off configuration, crossings, locked limits and the pending list |
-| `doc/` | specification, interface, estimator chapter, design review |
+| `doc/` | specification, interface, estimator chapter, design review, integration manual |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -94,14 +94,20 @@ with `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen, the sky
 
 `make` with no target builds every stage to the final layout and its GDS. The stages are `make synth`,
 `floorplan`, `global_place`, `place`, `cts`, `route` and `final`, each restartable from the stage whose inputs
-changed; `make eco` runs the ECO round on the routed database. `make signoff` rebuilds what is missing, runs the
-whole sign-off and then the project's own checks (`scan-shift`, `four-state`, `clock-skew`, `utilization`,
-`idle-power` and their failing cases).
+changed. `make eco` runs the ECO round (`flow/eco.tcl`) on the router's database; the final stage reads the
+router's database, because run O's ECO round ended with router markers (see the status). `make views` writes the hand-off views of the final database into `build/views`: GDS, a LEF abstract,
+Liberty timing models at ss, tt and ff (one session a corner), the gate netlist with and without power pins, SPEF
+for each corner, the SDC of each mode and the scan chain list, and checks their pins against the database.
+`make signoff` rebuilds what is missing, runs the whole sign-off, the project's own checks (`scan-shift`,
+`four-state`, `clock-skew`, `utilization`, `idle-power`, each with its failing case) and then `make views`.
+`doc/integration.rst` is the integration manual.
 
 The test command, which `.ci/run` calls, is:
 
     make ci
 
 It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --only lock,design,bench,coverage`,
-sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case.
+sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed
+database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
+steps that passed. A clean clone with an empty HOME ran `.ci/run` in 31 minutes on commit 556c95d, with a flow
+run beside it on 8 threads: "ci: 6 of 6 steps passed".
