@@ -4,9 +4,10 @@ Integration
 ``txiq`` is delivered as one flat hard block in sky130hd, 2,413.16 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. The block is not signed off. The figures below
-are those of run M, the routed design of its run record, and of ``make views`` on its database, unless a row says
-otherwise.
+met5, so the block is an obstruction on every layer up to met5. The block is not signed off. The figures below are those of run O, the routed design of its run record,
+unless they are marked as run M's. Run O kept run M's floorplan, pins and placement and rebuilt the clock trees
+and the routing, so pin positions are the same in both, while the clock latencies and the Liberty models of
+``make views`` quoted from run M are longer than run O's.
 
 Outline and pins
 ----------------
@@ -210,8 +211,8 @@ asynchronously, and any capture in that domain is abandoned.
 The testbench run ``stop_restart`` stops each of the three domains 20 times at random points while the others
 run: 60 stops in random order, each held for 30 ns to 2 us (one in eight clk_tx stops for 5 to 15 us), half of
 them restarted with a 0.4 ns first pulse, within 50,000 clk_core cycles and with at least four coefficient
-transfers. It passed at RTL and on both netlists of run M, with 5 transfers in 45,246 clk_core cycles and no
-mismatch against the model. Every clock in the testbench stops in its low phase. A clock stopped high was not
+transfers. It passed at RTL and on both netlists of run O, with 43,679 clk_core cycles for the 60 stops, 5 transfers
+(4 of them within the stops), one stop that met a transfer (a clk_orx stop) and no mismatch against the model. Every clock in the testbench stops in its low phase. A clock stopped high was not
 simulated, so the chip should stop each clock low. The run ``lost_clock`` stops each clock without a request.
 
 Resets
@@ -395,8 +396,8 @@ load.
      -
      - 7.162 / 2.117
 
-In the sign-off of run M every path from or to a port met its budget in both modes at ss, tt and ff, except a
-shift-mode hold path from ``scan_in[6]`` at ff, which stands in the pending list.
+In the sign-off of run O every path from or to a port met its budget in both modes at ss, tt and ff. The
+smallest margin is hold at ff into the lanes' history registers (+0.012 ns from ``tx_in_data[66]`` in func).
 
 Scan
 ----
@@ -432,7 +433,7 @@ one of the views.
      - 306
 
 Run M has 4,797 scan registers, and a full load takes 999 clk_scan cycles (40 us at 25 MHz). ``make
-scan-shift`` shifted every chain of run M's netlist.
+scan-shift`` shifted every chain of run O's netlist.
 
 ``test_mode`` and ``scan_en`` are static pins. In shift mode ``test_mode`` and ``scan_en`` are 1, clk_scan runs
 at up to 25 MHz, every root mux passes clk_scan, every clock gate is open through its test enable and every
@@ -452,10 +453,10 @@ a 27.2 um pitch across the whole width, and a macro grid that drops the met5 str
 pins are the 10 um ends of the 63 met5 straps of each rail on the west and east edges, 252 pin shapes per rail
 (two shapes on each strap end). The chip must feed both edges on met5, and every strap end should be connected.
 
-Static IR drop on run M, at tt with the workload's activity and the supplies ideal at every pin shape, was
-0.209% on VPWR (3.76 mV) and 0.206% on VGND (3.71 mV), against 3% per rail. That limit is the block's own share,
-because the chip's drop up to the block's pins adds to it. The power of the workload was 66.3 mW at tt, of which
-30.5 mW in the SRAMs.
+Static IR drop on run O, at tt with the workload's activity and the supplies ideal at every pin shape, was
+0.206% on VPWR (3.71 mV) and 0.203% on VGND (3.66 mV), against 3% per rail. That limit is the block's own share,
+because the chip's drop up to the block's pins adds to it. The power of the workload was 65.8 mW at tt, the
+SRAMs included.
 
 Estimates
 ---------
@@ -465,8 +466,8 @@ following figures rest on it and are estimates:
 
 - every setup and hold figure of a path that starts or ends at an SRAM pin. These are the read-port pin
   registers, which take the data after the macro's falling-edge read, and the write and read address, data and
-  mask pins. They carry a 10% derate. In run M the worst hold in func at ss and tt (+0.246 and +0.117 ns, into
-  the state SRAM's data) and the worst setup at tt and ff (from an observation SRAM's read port) are such paths.
+  mask pins. They carry a 10% derate. In run O the worst setup at tt and ff (from an observation SRAM's read port) is such a
+  path.
 - the power of the workload and the IR drop above, which take the SRAMs' power from their view and from 3 mW
   per 512x32 macro and 2 mW per 256x32 macro while clocked.
 
@@ -516,20 +517,45 @@ short. ``make signoff`` builds both.
 The models cover func mode only. Shift-mode timing at the chip level uses the netlist, the extraction and
 ``txiq_shift.sdc``.
 
+``make views`` on run O with sign-off's extraction ended in VIEWS PASS. Its models give these insertion delays
+and worst clock-to-output delays at 20 fF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - clk_core
+     - 3.688, 6.435
+     - 2.058, 3.448
+     - 1.359, 2.229
+   * - clk_tx
+     - 3.567, 6.554
+     - 1.984, 3.523
+     - 1.309, 2.269
+   * - clk_orx
+     - 3.063, 6.242
+     - 1.703, 3.383
+     - 1.117, 2.203
+   * - clk_ring
+     - 2.127, 5.651
+     - 1.193, 3.078
+     - 0.778, 1.988
+
 Open items
 ----------
 
 At the time of writing, the pending list (``signoff/pending``) holds the items below. The file is the current
 record, with their figures and causes.
 
-- ``txiq:slack``: shift-mode hold at ff from ``scan_in[6]``.
-- ``txiq:electrical``: slew above the constraints' limit at ss, among others on two wide nets of the state
-  SRAM's address.
-- ``txiq:clocks``: clock-pin slew at tt above its limit on part of the registers.
-- ``txiq:antenna``: one net on an observation SRAM's address.
-- ``skew-insertion``: insertion delay of clk_core and clk_tx, and skew of both, above their limits at ss.
-- ``cells-over-plan`` and ``lock-cells``: the cell count against the plan and its locked limit.
-- ``eco-round``: the ECO round's routed database is not yet the final one.
+- ``txiq:electrical``: slew above the constraints' 0.75 ns at ss on 14 pins (worst 0.906 ns), on nets that took
+  antenna diodes after the slew repair.
+- ``skew-insertion``: insertion delay of clk_core (3.724 ns) and clk_tx (3.569 ns) at ss above 3.5 ns, and
+  insertion and skew in shift mode (4.832 and 0.675 ns).
+- ``eco-round``: the ECO round's routed database is not the final one.
 
 Of these, the insertion delay concerns the chip most, because it sets the mean arrival (Clocks) to which the
 chip's registers facing the clk_core and clk_tx ports are balanced.

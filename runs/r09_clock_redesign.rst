@@ -97,3 +97,142 @@ after the diodes failed:
 
 The final run O therefore routes with run M's settings at this step, and the remaining slew misses are left to the
 figures below.
+
+Run O to GDS
+------------
+
+With run M's settings at global routing (and the SRAM pin buffers), global routing had no overflow; setup at
+the global route's estimate was -0.22 ns and 13 pins stood over 0.75 ns. Detailed routing went from 9,805
+violations to none in 48 minutes on 8 threads, and its antenna rounds left no net. The tree step ran in two
+sessions: the tree of run N's step (the same scripts before the hook) was saved, and the hook of this record ran
+on it.
+
+Stage delays at ss with sign-off's ss extraction (``scripts/clock_stages.tcl``), latest gated register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - clk_core, run M
+     - clk_core, run O
+     - clk_tx, run M
+     - clk_tx, run O
+   * - port and pin buffer, with the wire to the root
+     - 0.464
+     - 0.438
+     - 0.452
+     - 0.455
+   * - root mux
+     - 0.508 (mux2_4)
+     - 0.409 (mux2_8)
+     - 0.464
+     - 0.403
+   * - buffers between mux and gate
+     - 0.468
+     - none
+     - 0.459
+     - none
+   * - root gate
+     - 0.461
+     - 0.493
+     - 0.523
+     - 0.550
+   * - delay buffers and register-tree root
+     - 0.758
+     - 0.324
+     - 0.333
+     - none
+   * - tree levels and leaf
+     - 1.811
+     - 1.833
+     - 1.798
+     - 1.901
+   * - latest gated register
+     - 4.475
+     - 3.502
+     - 4.034
+     - 3.337
+
+The tree below the gate is what remains over the budget (2.0 ns against 1.8 to 1.9 ns of levels and leaf, plus a
+delay buffer on clk_core), and the latest sinks are now macro clock pins: clk_core 3.724 ns at ``u_ref_ram1``
+clk1 (behind three delay buffers and a 323 um branch) and clk_tx 3.569 ns at ``u_ref_ram1`` clk0. In shift mode
+the clk_scan trunk reaches the muxes at 1.56 ns (run M: 2.64 ns behind the buf_4 chain), with 0.63 ns of it from
+the pin buffer over 1,062 um to the trunk's root.
+
+Own scripts on run O (``scripts/clock_skew.tcl``, ss):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - sign-off's ss extraction
+     - the flow's extraction (``make clock-skew``)
+   * - clk_core
+     - insertion 3.724, skew 0.441
+     - insertion 3.580, skew 0.426
+   * - clk_tx
+     - 3.569, 0.520
+     - 3.330, 0.402
+   * - clk_orx
+     - 2.741, 0.302
+     - 2.685, 0.333
+   * - clk_ring
+     - 2.048, 0.063
+     - 1.971, 0.058
+   * - clk_scan (shift)
+     - 4.832, 0.675
+     - 4.611, 0.658
+
+At ff every domain is within both limits in both modes (clk_scan 1.803 ns, 0.250 ns). Scan shift passes on the
+nine chains (4,797 registers), four-state passes, utilization is 46.6% at the start and 48.9% at the end, and the
+idle-power ratio is 2.9% at tt; each script's failing case failed as it should.
+
+Ten worst endpoints (``scripts/worst_paths.tcl``, sign-off's extraction), first lines:
+
+.. code-block:: text
+
+   func ss clk_core setup  u_estimator/u_mac/re_sum_q[17]$_DFF_P_/D     15.106   15.009    0.097 (MET)
+   func ss clk_tx setup    u_lane1/product_im_sum_q[12]$_DFF_P_/D        18.536   15.842    2.694 (MET)
+   func ss clk_orx setup   u_obs_writer/orx_valid_q$_DFF_PN0_/D          17.463   11.326    6.137 (MET)
+   func ss clk_ring setup  u_ring/settle_q[10]$_DFFE_PN0P_/D             98.200   46.518   51.682 (MET)
+   func ff clk_core hold   u_estimator/pending_q[0]$_DFFE_PP_/SCD         1.188    1.277    0.090 (MET)
+   func ff clk_tx hold     u_lane2/history_q[18]$_DFF_PN0_/D              1.180    1.212    0.032 (MET)
+   func ff clk_orx hold    u_orx_control/gate_resumed$_DFF_PN0_/SCD       0.930    1.077    0.147 (MET)
+   func ff clk_ring hold   u_ring_control/g_free.u_reset_sync/u_sync/q$_DFF_PN0_/D  0.686  0.878  0.192 (MET)
+   shift ss clk_scan hold  u_lane2/history_q[10]$_DFF_PN0_/D              4.153    4.333    0.180 (MET)
+   shift ff clk_scan hold  u_lane2/history_q[18]$_DFF_PN0_/D              1.592    1.610    0.017 (MET)
+
+The ten clk_core setup endpoints at ss are all in the multiply-accumulate unit's sums (+0.097 to about +0.2 ns).
+Sign-off, with the port budgets that follow the tree, reads hold at ff at +0.012 ns on ``tx_in_data[66]``.
+
+ECO round
+---------
+
+The ECO round ran on run O's router database: the first attempt crashed the timer (signal 11) when the flow's SDC
+was read on top of the router's; the second stopped in detailed routing at a moved leaf buffer (DRT-0073). The
+third split no clock leaf (limit 0.26 ns at ss), upsized two drivers (``u_estimator/place6698`` buf_2 to buf_4 at
+0.842 ns, ``u_estimator/place6404`` buf_4 to buf_8 at 0.774 ns), found no setup miss and added 14 hold buffers
+(endpoints below the 0.05 ns margin, none negative), 16 cells and 50 nets in all. Its detailed route stopped at
+``u_aligner/c_im_q[9]`` RESET_B without an access point (DRT-1231), routed that cell's nets again and ended with 41
+router markers after 64 iterations, while antennas were clean. The final stage therefore reads the router's
+database, and the 14 slew pins stay open.
+
+Sign-off
+--------
+
+``signoff run signoff/txiq.toml -D build=flow_o --record`` with the configuration and pending list of commit
+9ace0d9 took 38 minutes on 8 cores:
+
+.. code-block:: text
+
+   SIGNOFF OPEN txiq (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 14 pins over; worst u_estimator/_07661_/B 0.9057 ns (at most 0.75)
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       19 of 19 items passed   (clock-pin slew at tt 147.64 ps, at most 150)
+   PASS  antenna, routing, drc, lvs, rtl, equiv, gatesim, bench, coverage, mutants, power, ir, goals
+
+An earlier run on the same database with the pending list of run M (rows for slack, clocks and antenna) failed
+only on those rows, which then had nothing under them. ``runs/signoff.csv`` holds the figures of the recorded run.

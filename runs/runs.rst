@@ -129,3 +129,33 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 1 antenna net
      - 2,404 x 1,719
      - r07
+   * - N
+     - global routing (stopped)
+     - -0.117 (estimate)
+     - not read
+     - -1.7
+     - not read
+     - 0
+     - not run
+     - 2,404 x 1,719
+     - r09
+   * - O
+     - GDS
+     - +0.097
+     - +2.694
+     - 0
+     - +0.012
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r09
+   * - O, ECO
+     - ECO round
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 41 router markers
+     - 2,404 x 1,719
+     - r09

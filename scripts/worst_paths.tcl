@@ -24,3 +24,12 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
       -format end -digits 3
   }
 }
+
+# clock-gating checks at the GATE pins of the root and unit gates
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~sky130_fd_sc_hd__sdlclkp_*"] \
+  -filter "lib_pin_name==GATE"]
+puts "\nclock gating checks at [llength $gate_pins] GATE pins"
+foreach {kind delay} {setup max hold min} {
+  puts "\nclock gating $kind"
+  report_checks -path_delay $delay -to $gate_pins -group_path_count 4 -endpoint_path_count 1 -format end -digits 3
+}
