@@ -135,9 +135,9 @@ the fault corrupts data or blocks the block, and medium where it degrades a resu
 Clock distribution review
 -------------------------
 
-The clock distribution plan (specification, "Clock distribution") was given to a reviewer with the
-requirements only, before the first run of the redesigned tree. The reviewer worked the stages through the
-sky130_fd_sc_hd Liberty tables at ss and tt. The findings below held, and the last column names what covers
+The clock distribution plan (specification, "Clock distribution") was reviewed against the requirements
+alone, before the first run of the redesigned tree, with the stages worked through the sky130_fd_sc_hd Liberty
+tables at ss and tt. The findings below held, and the last column names what covers
 each one.
 
 .. list-table::
