@@ -113,5 +113,5 @@ The test command, which `.ci/run` calls, is:
 It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --only lock,design,bench,coverage`,
 sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
-steps that passed. A clean clone with an empty HOME ran `.ci/run` in 30 minutes on commit 7675387, with a flow
-run beside it on 8 threads: "ci: 6 of 6 steps passed".
+steps that passed. A clean clone with an empty HOME ran `.ci/run` in 30 minutes on commit 7675387: "ci: 6 of
+6 steps passed".
