@@ -81,10 +81,13 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# The final stage reads the router's database. Run O's ECO round ended with 41 router markers around a pin
-# without an access point, while its router database had passed sign-off's slack, clocks and antenna checks.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-final
+# the final report and GDS from the ECO round's database, which is the router's database unchanged when the round
+# finds nothing to mend; with USE_FILL unset the flow's fill step is only a copy
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
 	$(ORFS) do-gds
 
 synth: $(RESULTS)/1_synth.odb

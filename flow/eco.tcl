@@ -10,6 +10,54 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 
+# what the round would mend
+# A routed database without a setup or hold miss, a net near the slew limit or a clock pin over the split limit
+# passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
+# routed again for nothing.
+set ::clock_slew_limit 0.26
+set eco_slew_limit 0.7
+set eco_setup [sta::worst_slack -max]
+set eco_hold [sta::worst_slack -min]
+set eco_slew_nets 0
+set eco_slew_worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1 || [catch {get_property $pin slew_max} slew]} {
+      continue
+    }
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst >= $eco_slew_limit} {
+    incr eco_slew_nets
+  }
+  set eco_slew_worst [expr {max($eco_slew_worst, $worst)}]
+}
+set eco_clock_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::clock_slew_limit} {
+    incr eco_clock_pins
+  }
+}
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d nets at or over %.2f ns of slew (worst %.3f ns),  %d register clock pins over %.2f ns" $eco_setup $eco_hold $eco_slew_nets $eco_slew_limit $eco_slew_worst \
+  $eco_clock_pins $::clock_slew_limit]
+if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0} {
+  puts "eco: nothing to mend, the routed database passes through unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  return
+}
+
 # cells as routed, to find the nets that the round touches
 # The connections count too: repair_timing swaps the inputs of commutative gates, which leaves a cell in place
 # with a routed wire on the wrong pin (run M's ECO: u_aligner/net8128 open).
@@ -35,9 +83,9 @@ set ::clock_split_prefix clkbuf_eco_split
 # A buffer added on a routed branch net left the branch driver's pin without an access point (DRT-1231, run M),
 # so on a routed database only leaves are split.
 set ::clock_split_branches 0
-# On the routed database only leaves well over the tree step's limit are split: moving a routed leaf buffer left its
-# input without an access point (DRT-0073, run O), while sign-off had passed run O's clock-pin slew at tt.
-set ::clock_slew_limit 0.26
+# On the routed database only leaves well over the tree step's limit (0.26 ns, set above) are split: moving a routed
+# leaf buffer left its input without an access point (DRT-0073, run O), while sign-off had passed run O's clock-pin
+# slew at tt.
 source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
 
 # drivers of nets over the slew limit, upsized in their own family
@@ -62,7 +110,7 @@ foreach net [$block getNets] {
       set worst $slew
     }
   }
-  if {$worst < 0.7} {
+  if {$worst < $eco_slew_limit} {
     continue
   }
   set inst [$driver getInst]
