@@ -14,8 +14,30 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 # A routed database without a setup or hold miss, a net near the slew limit or a clock pin over the split limit
 # passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
 # routed again for nothing.
+# The slew threshold stands 0.1 ns under the SDC's 0.75 ns, because sign-off's extraction read up to 0.07 ns more
+# than this session's (clean-checkout run of b081bbf). Output ports count, as their wires end at the die edge.
+proc net_worst_slew {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins {*}[get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins {*}[get_ports -quiet [$bterm getName]]
+  }
+  set worst 0.0
+  foreach pin $pins {
+    if {[catch {get_property $pin slew_max} slew]} {
+      continue
+    }
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 set ::clock_slew_limit 0.26
-set eco_slew_limit 0.7
+set eco_slew_limit 0.65
 set eco_setup [sta::worst_slack -max]
 set eco_hold [sta::worst_slack -min]
 set eco_slew_nets 0
@@ -28,16 +50,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
     continue
   }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin] != 1 || [catch {get_property $pin slew_max} slew]} {
-      continue
-    }
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-  }
+  set worst [net_worst_slew $net]
   if {$worst >= $eco_slew_limit} {
     incr eco_slew_nets
   }
@@ -45,12 +58,16 @@ foreach net [$block getNets] {
 }
 set eco_clock_pins 0
 foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
+    continue
+  }
   if {[get_property $pin slew_max] > $::clock_slew_limit} {
     incr eco_clock_pins
   }
 }
-puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d nets at or over %.2f ns of slew (worst %.3f ns),  %d register clock pins over %.2f ns" $eco_setup $eco_hold $eco_slew_nets $eco_slew_limit $eco_slew_worst \
-  $eco_clock_pins $::clock_slew_limit]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $eco_setup $eco_hold]
+puts [format "eco: %d nets at or over %.2f ns of slew, worst %.3f ns" $eco_slew_nets $eco_slew_limit $eco_slew_worst]
+puts [format "eco: %d register clock pins over %.2f ns" $eco_clock_pins $::clock_slew_limit]
 if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0} {
   puts "eco: nothing to mend, the routed database passes through unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
@@ -89,8 +106,8 @@ set ::clock_split_branches 0
 source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
 
 # drivers of nets over the slew limit, upsized in their own family
-# The antenna diodes come after the slew repair of global routing, so a net with diodes can end over the SDC's
-# 0.75 ns at ss (run O: 14 pins, worst 0.906 ns). Their drivers go up in size until the slew is met.
+# Diodes added after the slew repair of global routing, or a long wire to an output port, can leave a net near the
+# limit. Their drivers go up in size in their family.
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -100,16 +117,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
     continue
   }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin] != 1 || [catch {get_property $pin slew_max} slew]} {
-      continue
-    }
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-  }
+  set worst [net_worst_slew $net]
   if {$worst < $eco_slew_limit} {
     continue
   }
