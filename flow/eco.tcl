@@ -14,8 +14,8 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 # A routed database without a setup or hold miss, a net near the slew limit or a clock pin over the split limit
 # passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
 # routed again for nothing.
-# The slew threshold stands 0.1 ns under the SDC's 0.75 ns, because sign-off's extraction read up to 0.07 ns more
-# than this session's (clean-checkout run of b081bbf). Output ports count, as their wires end at the die edge.
+# The slew threshold stands 0.15 ns under the SDC's 0.75 ns, because sign-off's extraction read up to 0.1 ns more
+# than this session's on a 1 mm wire (run P). Output ports count, as their wires end at the die edge.
 proc net_worst_slew {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -37,7 +37,7 @@ proc net_worst_slew {net} {
 }
 
 set ::clock_slew_limit 0.26
-set eco_slew_limit 0.65
+set eco_slew_limit 0.6
 set eco_setup [sta::worst_slack -max]
 set eco_hold [sta::worst_slack -min]
 set eco_slew_nets 0
@@ -107,8 +107,11 @@ source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
 
 # drivers of nets over the slew limit, upsized in their own family
 # Diodes added after the slew repair of global routing, or a long wire to an output port, can leave a net near the
-# limit. Their drivers go up in size in their family.
+# limit. Their drivers go up in size in their family. A driver that cannot double, such as the buf_12 on a 1 mm
+# wire to an edge buffer (0.754 ns at sign-off after the first round), gets a buf_8 halfway to its loads.
 set upsized 0
+set repeaters 0
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -126,17 +129,58 @@ foreach net [$block getNets] {
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
     continue
   }
-  foreach larger {2 4 6 8 12 16} {
-    if {$larger >= 2 * $size && [get_lib_cells -quiet */${family}_$larger] ne ""} {
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${family}_$larger] 0]
-      puts [format "eco: %s %s to %s_%d for %.3f ns on %d loads" [$inst getName] $master $family $larger $worst \
-        [expr {[llength [$net getITerms]] - 1}]]
-      incr upsized
+  set larger ""
+  foreach candidate {2 4 6 8 12 16} {
+    if {$candidate >= 2 * $size && [get_lib_cells -quiet */${family}_$candidate] ne ""} {
+      set larger ${family}_$candidate
       break
     }
   }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$larger ne ""} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+    puts [format "eco: %s %s to %s for %.3f ns on %d loads" [$inst getName] $master $larger $worst $loads]
+    incr upsized
+    continue
+  }
+
+  # repeater at the midpoint between the driver and the centre of the loads
+  set sum_x 0
+  set sum_y 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks $iterm
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks $bterm
+  }
+  set box [$inst getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $sum_x / [llength $sinks]) / 2}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $sum_y / [llength $sinks]) / 2}]
+  set name eco_repeater_$repeaters
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$repeater findITerm A] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  [$repeater findITerm X] connect $output
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  puts [format "eco: %s on %s for %.3f ns on %d loads, driver %s" $name [$net getName] $worst $loads $master]
+  incr repeaters
 }
-puts "eco: $upsized drivers upsized for slew"
+puts "eco: $upsized drivers upsized and $repeaters repeaters inserted for slew"
 
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
