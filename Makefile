@@ -76,7 +76,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 
 # ECO round on the router's 5_3_fillcell.odb, written as 5_4_eco.odb
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/clock_slew.tcl,))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl,))
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

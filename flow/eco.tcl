@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 
 # what the round would mend
-# A routed database without a setup or hold miss, a net near the slew limit or a clock pin over the split limit
+# A routed database without a setup or hold miss, a net near the slew limit or a clock pin near its limit
 # passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
 # routed again for nothing.
 # The slew threshold stands 0.15 ns under the SDC's 0.75 ns, because sign-off's extraction read up to 0.1 ns more
@@ -36,7 +36,9 @@ proc net_worst_slew {net} {
   return $worst
 }
 
-set ::clock_slew_limit 0.26
+# 0.215 ns at ss in this extraction stands for about 144 ps at tt in sign-off's, under its 150 ps (run R: a leaf
+# at 0.2234 ns here read 150.1 ps there).
+set eco_leaf_limit 0.215
 set eco_slew_limit 0.6
 set eco_setup [sta::worst_slack -max]
 set eco_hold [sta::worst_slack -min]
@@ -61,13 +63,13 @@ foreach pin [all_registers -clock_pins] {
   if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
     continue
   }
-  if {[get_property $pin slew_max] > $::clock_slew_limit} {
+  if {[get_property $pin slew_max] > $eco_leaf_limit} {
     incr eco_clock_pins
   }
 }
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $eco_setup $eco_hold]
 puts [format "eco: %d nets at or over %.2f ns of slew, worst %.3f ns" $eco_slew_nets $eco_slew_limit $eco_slew_worst]
-puts [format "eco: %d register clock pins over %.2f ns" $eco_clock_pins $::clock_slew_limit]
+puts [format "eco: %d register clock pins over %.3f ns" $eco_clock_pins $eco_leaf_limit]
 if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0} {
   puts "eco: nothing to mend, the routed database passes through unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
@@ -94,16 +96,77 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# clock-pin slew, then the last setup and hold misses
+# clock leaves over the clock-pin limit
 # repair_design is left out: on run L its wire buffers stopped the incremental global route with GRT-0029.
-set ::clock_split_prefix clkbuf_eco_split
-# A buffer added on a routed branch net left the branch driver's pin without an access point (DRT-1231, run M),
-# so on a routed database only leaves are split.
-set ::clock_split_branches 0
-# On the routed database only leaves well over the tree step's limit (0.26 ns, set above) are split: moving a routed
-# leaf buffer left its input without an access point (DRT-0073, run O), while sign-off had passed run O's clock-pin
-# slew at tt.
-source $::env(TXIQ_ROOT)/flow/clock_slew.tcl
+# A moved leaf buffer lost its input's access point (DRT-0073, run O), so the routed leaf buffer stays in place,
+# and a copy on the same branch net takes the half of the registers farthest from it.
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set registers {}
+  set others 0
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [string match *diode* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [string match *dlclkp* [$master getName]]} {
+      incr others
+      continue
+    }
+    lappend registers $iterm
+    set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+    if {[llength $pin] == 1 && ![catch {get_property $pin slew_max} slew] && [string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$others > 0 || [llength $registers] < 2 || $worst <= $eco_leaf_limit} {
+    continue
+  }
+  set box [$leaf getBBox]
+  set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ordered {}
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend ordered [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y $iterm]
+  }
+  set farthest [lrange [lsort -integer -decreasing -index 0 $ordered] 0 [expr {[llength $ordered] / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach item $farthest {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  set name clkbuf_eco_split_$leaf_splits
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  foreach item $farthest {
+    set iterm [lindex $item 3]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {$sum_x / [llength $farthest]}] [expr {$sum_y / [llength $farthest]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s over %.3f ns at %.3f ns, %d of its %d registers on %s" [$net getName] $eco_leaf_limit \
+    $worst [llength $farthest] [llength $registers] $name]
+  incr leaf_splits
+}
+puts "eco: $leaf_splits clock leaves split"
 
 # drivers of nets over the slew limit, upsized in their own family
 # Diodes added after the slew repair of global routing, or a long wire to an output port, can leave a net near the
