@@ -99,7 +99,8 @@ global_route -start_incremental
 # clock leaves over the clock-pin limit
 # repair_design is left out: on run L its wire buffers stopped the incremental global route with GRT-0029.
 # A moved leaf buffer lost its input's access point (DRT-0073, run O), so the routed leaf buffer stays in place,
-# and a copy on the same branch net takes the half of the registers farthest from it.
+# and a copy on the same branch net takes the half of the registers farthest from it. Diodes and the tree
+# builder's dummy loads stay on the leaf.
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_splits 0
 foreach net [$block getNets] {
@@ -116,7 +117,8 @@ foreach net [$block getNets] {
   set worst 0.0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] || [string match *diode* [$master getName]]} {
+    if {[$iterm isOutputSignal] || [string match *diode* [$master getName]] ||
+        [string match clkload* [[$iterm getInst] getName]]} {
       continue
     }
     if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [string match *dlclkp* [$master getName]]} {
