@@ -5,9 +5,6 @@
 # buffer's 0.74 um2 gate, and the pin's own wire is a few microns long.
 set block [ord::get_db_block]
 set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-# The clock pins take a clock buffer: the clk_core branch to three SRAM clock pins took 121 diodes and reached
-# 0.77 ns of slew at ss (global routing of run P).
-set pin_clock_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set pin_buffer_gap [expr {($::env(TXIQ_MACRO_HALO) + 4) * 1000}]
 set pin_buffer_count 0
 
@@ -18,7 +15,12 @@ foreach inst [$block getInsts] {
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # The clock pins keep the branch that the tree step balanced. A clkbuf_8 at each far SRAM clock pin took the
+    # 121 diodes off one clk_core branch but brought u_ref_ram1 clk1 0.39 ns later (run R, 4.109 ns at ss).
+    if {[[$iterm getMTerm] getName] in {clk0 clk1}} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -36,11 +38,6 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    set master $pin_buffer_master
-    if {[[$iterm getMTerm] getName] in {clk0 clk1}} {
-      set master $pin_clock_buffer_master
-    }
-
     # the side of the macro that the pin is on
     set distances [list [expr {$pin_y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $pin_y}] \
       [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $pin_x}]]
@@ -48,16 +45,15 @@ foreach inst [$block getInsts] {
     set x $pin_x
     set y $pin_y
     switch $side {
-      0 { set y [expr {[$macro_box yMin] - $pin_buffer_gap - [$master getHeight]}] }
+      0 { set y [expr {[$macro_box yMin] - $pin_buffer_gap - [$pin_buffer_master getHeight]}] }
       1 { set y [expr {[$macro_box yMax] + $pin_buffer_gap}] }
-      2 { set x [expr {[$macro_box xMin] - $pin_buffer_gap - [$master getWidth]}] }
+      2 { set x [expr {[$macro_box xMin] - $pin_buffer_gap - [$pin_buffer_master getWidth]}] }
       3 { set x [expr {[$macro_box xMax] + $pin_buffer_gap}] }
     }
 
     set name [$inst getName]_pin_buffer_$pin_buffer_count
-    set buffer [odb::dbInst_create $block $master [string map {/ _} $name]]
+    set buffer [odb::dbInst_create $block $pin_buffer_master [string map {/ _} $name]]
     set output [odb::dbNet_create $block [string map {/ _} $name]_net]
-    $output setSigType [$net getSigType]
     [$buffer findITerm A] connect $net
     $iterm disconnect
     $iterm connect $output
