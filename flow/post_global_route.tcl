@@ -71,11 +71,25 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $resize] == 0} {
     break
   }
+  # Only the resized cells may move. Legalising the rest moved diodes, which rerouted a clk_core branch with 121
+  # diodes and took it to 146 (run S, first try).
   global_route -start_incremental
+  set resized {}
   foreach {inst larger} $resize {
     $inst swapMaster [[ord::get_db] findMaster $larger]
+    lappend resized $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental
   puts "post-grt slew: round $round, [expr {[llength $resize] / 2}] drivers upsized"
   if {[check_antennas] > 0} {
