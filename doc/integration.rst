@@ -4,10 +4,9 @@ Integration
 ``txiq`` is delivered as one flat hard block in sky130hd, 2,413.16 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. The block is not signed off. The figures below are those of run O, the routed design of its run record,
-unless they are marked as run M's. Run O kept run M's floorplan, pins and placement and rebuilt the clock trees
-and the routing, so pin positions are the same in both, while the clock latencies and the Liberty models of
-``make views`` quoted from run M are longer than run O's.
+met5, so the block is an obstruction on every layer up to met5. The block passes sign-off (release 1.0). The
+figures below are those of run S, the final design of its run record, unless they are marked as run M's. The
+floorplan fixes the pins, so their positions are the same in every run from M to S.
 
 Outline and pins
 ----------------
@@ -95,25 +94,25 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
      - system PLL
      - north, x = 1,680.6
      - 0.38 / 0.05
-     - 4.115 / 2.256 / 1.499
+     - 3.209 / 1.781 / 1.188
    * - clk_tx
      - 16.276
      - converter interface, stops with the carrier
      - west, y = 868.7
      - 0.49 / 0.05
-     - 3.674 / 2.010 / 1.339
+     - 3.007 / 1.664 / 1.110
    * - clk_orx
      - 16.276
      - observation converter
      - south, x = 937.2
      - 0.49 / 0.05
-     - 3.106 / 1.701 / 1.133
+     - 2.405 / 1.325 / 0.882
    * - clk_ring
      - 100
      - configuration ring
      - north, x = 2,299.8
      - 3.0 / 0.05
-     - 1.952 / 1.092 / 0.726
+     - 1.850 / 1.064 / 0.719
    * - clk_scan
      - 40
      - test pin, shift only
@@ -124,7 +123,7 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
 With the trees propagated, the uncertainty is the margin left for the jitter of the clock at the pin. Every
 clock is defined with a 50% duty cycle and no distortion is budgeted. The constraints assume that a
 sky130_fd_sc_hd__clkbuf_8 drives each clock pin. The mean arrival is the mean clock latency at the domain's
-registers, measured from an ideal edge at the pin by ``make views`` on run M with sign-off's extraction. It is
+registers, measured from an ideal edge at the pin by ``make views`` on run S with sign-off's extraction. It is
 the reference of every port budget below.
 
 Root gates and stopped clocks
@@ -211,7 +210,7 @@ asynchronously, and any capture in that domain is abandoned.
 The testbench run ``stop_restart`` stops each of the three domains 20 times at random points while the others
 run: 60 stops in random order, each held for 30 ns to 2 us (one in eight clk_tx stops for 5 to 15 us), half of
 them restarted with a 0.4 ns first pulse, within 50,000 clk_core cycles and with at least four coefficient
-transfers. It passed at RTL and on both netlists of run O, with 43,679 clk_core cycles for the 60 stops, 5 transfers
+transfers. It passed at RTL and on both netlists of run S, with 43,679 clk_core cycles for the 60 stops, 5 transfers
 (4 of them within the stops), one stop that met a transfer (a clk_orx stop) and no mismatch against the model. Every clock in the testbench stops in its low phase. A clock stopped high was not
 simulated, so the chip should stop each clock low. The run ``lost_clock`` stops each clock without a request.
 
@@ -396,8 +395,7 @@ load.
      -
      - 7.162 / 2.117
 
-In the sign-off of run O every path from or to a port met its budget in both modes at ss, tt and ff. The
-smallest margin is hold at ff into the lanes' history registers (+0.012 ns from ``tx_in_data[66]`` in func).
+In the sign-off of run S every path from or to a port met its budget in both modes at ss, tt and ff.
 
 Scan
 ----
@@ -414,7 +412,7 @@ one of the views.
    * - Chain
      - Ports
      - Domain
-     - Registers (run M)
+     - Registers
    * - 0 to 3
      - ``scan_in[c]``, ``scan_out[c]``
      - clk_tx
@@ -432,8 +430,8 @@ one of the views.
      - clk_ring
      - 306
 
-Run M has 4,797 scan registers, and a full load takes 999 clk_scan cycles (40 us at 25 MHz). ``make
-scan-shift`` shifted every chain of run O's netlist.
+The block has 4,797 scan registers, and a full load takes 999 clk_scan cycles (40 us at 25 MHz). ``make
+scan-shift`` shifted every chain of run S's netlist.
 
 ``test_mode`` and ``scan_en`` are static pins. In shift mode ``test_mode`` and ``scan_en`` are 1, clk_scan runs
 at up to 25 MHz, every root mux passes clk_scan, every clock gate is open through its test enable and every
@@ -453,10 +451,9 @@ a 27.2 um pitch across the whole width, and a macro grid that drops the met5 str
 pins are the 10 um ends of the 63 met5 straps of each rail on the west and east edges, 252 pin shapes per rail
 (two shapes on each strap end). The chip must feed both edges on met5, and every strap end should be connected.
 
-Static IR drop on run O, at tt with the workload's activity and the supplies ideal at every pin shape, was
-0.206% on VPWR (3.71 mV) and 0.203% on VGND (3.66 mV), against 3% per rail. That limit is the block's own share,
-because the chip's drop up to the block's pins adds to it. The power of the workload was 65.8 mW at tt, the
-SRAMs included.
+Static IR drop on run S, at tt with the workload's activity and the supplies ideal at every pin shape, was
+0.21% (3.72 mV), against 3% per rail. That limit is the block's own share, because the chip's drop up to the
+block's pins adds to it. The power of the workload was 66.0 mW at tt, the SRAMs included.
 
 Estimates
 ---------
@@ -466,8 +463,8 @@ following figures rest on it and are estimates:
 
 - every setup and hold figure of a path that starts or ends at an SRAM pin. These are the read-port pin
   registers, which take the data after the macro's falling-edge read, and the write and read address, data and
-  mask pins. They carry a 10% derate. In run O the worst setup at tt and ff (from an observation SRAM's read port) is such a
-  path.
+  mask pins. They carry a 10% derate. In run S the worst setup at ff (from an observation SRAM's read port) and the worst
+  hold of clk_core at ss and ff (into an SRAM data pin) are such paths.
 - the power of the workload and the IR drop above, which take the SRAMs' power from their view and from 3 mW
   per 512x32 macro and 2 mW per 256x32 macro while clocked.
 
@@ -517,45 +514,18 @@ short. ``make signoff`` builds both.
 The models cover func mode only. Shift-mode timing at the chip level uses the netlist, the extraction and
 ``txiq_shift.sdc``.
 
-``make views`` on run O with sign-off's extraction ended in VIEWS PASS. Its models give these insertion delays
-and worst clock-to-output delays at 20 fF:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Clock
-     - ss (ns)
-     - tt (ns)
-     - ff (ns)
-   * - clk_core
-     - 3.688, 6.435
-     - 2.058, 3.448
-     - 1.359, 2.229
-   * - clk_tx
-     - 3.567, 6.554
-     - 1.984, 3.523
-     - 1.309, 2.269
-   * - clk_orx
-     - 3.063, 6.242
-     - 1.703, 3.383
-     - 1.117, 2.203
-   * - clk_ring
-     - 2.127, 5.651
-     - 1.193, 3.078
-     - 0.778, 1.988
+``make views`` on run S with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are those
+of the Clocks table.
 
 Open items
 ----------
 
-At the time of writing, the pending list (``signoff/pending``) holds the items below. The file is the current
-record, with their figures and causes.
+At the time of writing, the pending list (``signoff/pending``) holds one item, with its figures and causes.
+Every sign-off check passes.
 
-- ``txiq:electrical``: slew above the constraints' 0.75 ns at ss on 14 pins (worst 0.906 ns), on nets that took
-  antenna diodes after the slew repair.
-- ``skew-insertion``: insertion delay of clk_core (3.724 ns) and clk_tx (3.569 ns) at ss above 3.5 ns, and
-  insertion and skew in shift mode (4.832 and 0.675 ns).
-- ``eco-round``: the ECO round's routed database is not the final one.
+- ``skew-insertion``: insertion delay of clk_core (3.898 ns) and clk_tx (3.645 ns) at ss above 3.5 ns, at the
+  clock pins of ``u_ref_ram1``, skew of clk_tx at ss (0.605 ns against 0.6), and insertion and skew in shift
+  mode (4.981 and 0.849 ns), with sign-off's ss extraction.
 
-Of these, the insertion delay concerns the chip most, because it sets the mean arrival (Clocks) to which the
-chip's registers facing the clk_core and clk_tx ports are balanced.
+The insertion delay concerns the chip most, because it sets the mean arrival (Clocks) to which the chip's
+registers facing the clk_core and clk_tx ports are balanced.

@@ -159,3 +159,53 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 41 router markers
      - 2,404 x 1,719
      - r09
+   * - P
+     - GDS, clean checkout of b081bbf
+     - +0.065
+     - not read
+     - 0
+     - +0.019
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r10
+   * - P, ECO
+     - ECO round on P's router database
+     - passed (``--only``)
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r10
+   * - Q
+     - global routing
+     - not read
+     - not read
+     - -0.07 (estimate)
+     - 0
+     - 0
+     - not run
+     - 2,404 x 1,719
+     - r10
+   * - R
+     - GDS, ECO round, sign-off
+     - +0.185
+     - +2.760
+     - 0
+     - +0.046
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r10
+   * - S
+     - GDS, ECO round, sign-off
+     - +0.124
+     - +2.731
+     - 0
+     - +0.063
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r10

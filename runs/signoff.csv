@@ -9,16 +9,16 @@ txiq,bench_stop_cycles,43679
 txiq,bench_stop_met_transfers,1
 txiq,bench_stop_transfers,5
 txiq,bench_update_cycles,52
-txiq,cell_area_um2,462173
+txiq,cell_area_um2,462556
 txiq,core_area_um2,4.1325e+06
 txiq,die_area_um2,4.20083e+06
-txiq,excepted_endpoints,871
+txiq,excepted_endpoints,873
 txiq,exceptions,35
-txiq,hold_slack_ns,0.045622
+txiq,hold_slack_ns,0.059712
 txiq,max_delays_ns,43.401
 txiq,period_ns,12.658
-txiq,power_mw,65.9664
-txiq,setup_slack_ns,0.184537
+txiq,power_mw,65.9973
+txiq,setup_slack_ns,0.123784
 txiq,synth_cells,49157
-txiq,timed_endpoints,21700
-txiq,wire_length_um,2.11046e+06
+txiq,timed_endpoints,21701
+txiq,wire_length_um,2.11142e+06
