@@ -222,3 +222,11 @@ Not done
 
 The insertion and skew limits stay open, and no further attempt on them was made in these runs beyond the clock
 pin buffers of run R. The stop and restart test still meets only one transfer by chance.
+
+Release
+-------
+
+With run S's record committed (2ceacf2), ``make signoff`` on a clean clone of 2ceacf2 reused every stage of run
+S through the content stamps and ran sign-off again: SIGNOFF PASS with 30 checks passing, the record among them.
+``signoff run signoff/txiq.toml --release`` on the same database gave SIGNOFF PASS with 30 checks. Its own
+scripts gave the results of run S (scan shift and four-state pass, clock-skew fails at ss as above).

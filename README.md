@@ -10,12 +10,13 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 ## Status
 
-The block passes sign-off. `make signoff` on a clean clone of commit 4c47c0b (run S,
-runs/r10_clean_checkout.rst) passed every check, in both modes at ss, tt and ff, but the record, because its
-figures moved from those of run R that the commit held (873 excepted endpoints against 871). `signoff run
-signoff/txiq.toml --record` on the same database then gave SIGNOFF PASS with 29 checks passing, and
-`runs/signoff.csv` holds its figures. Release 1.0 is the commit that brings this status; it keeps the RTL,
-constraints and flow of 4c47c0b and adds the record and the documents. The project's own scripts pass except the clock insertion
+Release 1.0 is commit 2ceacf2, and the block is signed off. `make signoff` on a clean clone of 2ceacf2 gave
+SIGNOFF PASS with 30 checks passing, in both modes at ss, tt and ff, and `signoff run signoff/txiq.toml
+--release` on the same database gave SIGNOFF PASS with 30 checks. The figures below come from that database,
+run S (runs/r10_clean_checkout.rst), which `make signoff` built on a clean clone of 4c47c0b; 2ceacf2 keeps that
+commit's RTL, constraints and flow and adds the sign-off record (`runs/signoff.csv`, from `signoff run --record`
+on run S) and the documents. On 4c47c0b itself every check passed but the record, whose figures were then run
+R's (873 excepted endpoints against 871). The project's own scripts pass except the clock insertion
 delay and skew at ss (`make clock-skew`), which stay open in `signoff/pending`. The build folder of run S was
 seeded with run P's stages up to the clock tree, whose inputs are identical (the content stamps kept them), and
 the flow ran from global routing on. Figures through the SRAMs rest on their typical-only Liberty and are
