@@ -4,7 +4,8 @@ Integration
 ``txiq`` is delivered as one flat hard block in sky130hd, 2,413.16 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. The block passes sign-off (release 1.0). The
+met5, so the block is an obstruction on every layer up to met5. Release 1.0 passes the ``signoff``
+command and is not signed off: the clock insertion delay and skew limits are missed at ss (Open items). The
 figures below are those of run S, the final design of its run record, unless they are marked as run M's. The
 floorplan fixes the pins, so their positions are the same in every run from M to S.
 
@@ -521,7 +522,8 @@ Open items
 ----------
 
 At the time of writing, the pending list (``signoff/pending``) holds one item, with its figures and causes.
-Every sign-off check passes.
+Every check of the ``signoff`` command passes, and the block is not signed off: the specification's sign-off
+asks for the project's own scripts to pass as well, and ``make clock-skew`` fails at ss on this item.
 
 - ``skew-insertion``: insertion delay of clk_core (3.898 ns) and clk_tx (3.645 ns) at ss above 3.5 ns, at the
   clock pins of ``u_ref_ram1``, skew of clk_tx at ss (0.605 ns against 0.6), and insertion and skew in shift

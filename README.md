@@ -10,14 +10,16 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 ## Status
 
-Release 1.0 is commit 2ceacf2, and the block is signed off. `make signoff` on a clean clone of 2ceacf2 gave
+Release 1.0 is commit 2ceacf2. It passes the `signoff` command and is not signed off: the specification
+defines sign-off as one `make signoff` with SIGNOFF PASS and the project's own scripts passing, and `make
+clock-skew` fails at ss, because the clock insertion delay and skew limits are missed (figures in the table
+below and in `signoff/pending`), so `make signoff` exits non-zero. `make signoff` on a clean clone of 2ceacf2 gave
 SIGNOFF PASS with 30 checks passing, in both modes at ss, tt and ff, and `signoff run signoff/txiq.toml
 --release` on the same database gave SIGNOFF PASS with 30 checks. The figures below come from that database,
 run S (runs/r10_clean_checkout.rst), which `make signoff` built on a clean clone of 4c47c0b; 2ceacf2 keeps that
 commit's RTL, constraints and flow and adds the sign-off record (`runs/signoff.csv`, from `signoff run --record`
 on run S) and the documents. On 4c47c0b itself every check passed but the record, whose figures were then run
-R's (873 excepted endpoints against 871). The project's own scripts pass except the clock insertion
-delay and skew at ss (`make clock-skew`), which stay open in `signoff/pending`. The build folder of run S was
+R's (873 excepted endpoints against 871). The other own scripts pass. The build folder of run S was
 seeded with run P's stages up to the clock tree, whose inputs are identical (the content stamps kept them), and
 the flow ran from global routing on. Figures through the SRAMs rest on their typical-only Liberty and are
 estimates.
