@@ -327,6 +327,7 @@ module txiq_tb;
   int ring_replies = 0;
   longint por_count = 0;
   bit ring_sending = 0;
+  int ring_sending_id = -1;
   longint ring_ready_cycle = 0;
 
   function automatic int ring_post(bit wr, bit [6:0] addr, bit [23:0] data, int len = 32);
@@ -446,6 +447,7 @@ module txiq_tb;
       if (ring_queue.size() == 0 || !por_n || ring_cycle < ring_ready_cycle) continue;
       f = ring_queue.pop_front();
       ring_sending = 1;
+      ring_sending_id = f.id;
       word = {f.wr, f.addr, f.data};
       por_at_start = por_count;
       for (int i = 0; i < f.len; i++) begin
@@ -721,6 +723,8 @@ module txiq_tb;
   longint ensettle_edge = -1;
   logic [3:0] epoch_enables = 4'hF;
   int epoch_drop_order = -1;
+  longint epoch_reset_edge = -1;
+  longint tx_reset_begin_edge = -1;
 
   function automatic void tx_disturb_begin();
     tx_disturb_active++;
@@ -767,10 +771,16 @@ module txiq_tb;
     return (k == 0) ? en_cur[c] : en_pend[c][k-1];
   endfunction
 
+  // a set that a lane took shortly before a clk_tx reset may be copied again, because clk_core may not have seen
+  // its acknowledge yet
+  coef_t resend_lane_set;
+  longint switch_edge[4];
+
   // returns 0 when the sample needs a set not yet reported
   function automatic bit chain_step(int c, item_t it);
     int tries;
     if (it.kind == ITEM_TX_RESET) begin
+      resend_lane_set = cur_set[c];
       cur_set[c] = '0;
       after_reset[c] = 1;
       en_cur[c] = 1'b1;
@@ -780,6 +790,16 @@ module txiq_tb;
         if (set_q[c][k].order <= it.drop_order) set_q[c].delete(k);
         else set_q[c][k].optional_set = 1;
       end
+      if (it.reset_edge >= 0 && it.reset_edge - (switch_edge[c] - 3) <= resend_edges()) begin
+        set_entry_t again;
+        again.coef = resend_lane_set;
+        again.optional_set = 1;
+        again.acked = 0;
+        again.order = it.drop_order;
+        again.seen_at = it.at;
+        set_q[c].push_front(again);
+      end
+      switch_edge[c] = -HIST;
       return 1;
     end
     if (it.kind == ITEM_ENABLE_SETTLE) begin
@@ -817,6 +837,7 @@ module txiq_tb;
           end
           after_reset[c] = 0;
           switches[c]++;
+          switch_edge[c] = it.edge_index;
           return 1;
         end
       end
@@ -924,7 +945,9 @@ module txiq_tb;
         it.kind = ITEM_TX_RESET;
         it.enables = epoch_enables;
         it.drop_order = epoch_drop_order;
+        it.reset_edge = epoch_reset_edge;
         it.edge_index = t;
+        it.at = $realtime;
         chain_feed(c, it);
       end
     end

@@ -17,6 +17,7 @@
       DOM_TX: begin
         tx_in_reset = 1;
         tx_disturb_begin();
+        tx_reset_begin_edge = tx_edge;
       end
       default: orx_in_reset = 1;
     endcase
@@ -43,6 +44,8 @@
     tx_reset_epoch++;
     epoch_enables = ring_reg[REG_TX_CONFIG][3:0];
     epoch_drop_order = drop_order;
+    epoch_reset_edge = tx_reset_begin_edge;
+    tx_reset_begin_edge = -1;
     tx_flush_edge = tx_edge + 6;
     last_tx_reset_time = $realtime;
     ensettle_edge = tx_edge + 400;
@@ -62,6 +65,7 @@
     end
     core_in_reset = 1;
     orx_in_reset = 1;
+    tx_reset_begin_edge = -1;
     if (!tx_in_reset) begin
       tx_in_reset = 1;
       tx_disturb_begin();
@@ -418,6 +422,7 @@
   realtime lb_change_time = 0;
   int lb_changes = 0;
   int lb_new_visits = 0;
+  int lb_visit_from = 0;
   bit lb_trace = 0;
   int lb_visits[4];
   longint lb_log_cycle[$];
@@ -463,7 +468,11 @@
         if (lb_trace) note($sformatf("loopback chain %0d phase %0d%s", now[2:1], now[0], lb_skip_next ? " (after reset)" : ""));
         if (!lb_skip_next) begin
           lb_transition(lb_last, now);
-          if (!now[0] && lb_last[0]) lb_new_visits++;
+          if (!now[0] && lb_last[0]) begin
+            lb_new_visits++;
+            lb_visit_from = int'(lb_last[2:1]);
+            visit_started(int'(now[2:1]));
+          end
         end
         model_loopback(now, $realtime - core_half);
         lb_log_cycle.push_back(core_cycles);

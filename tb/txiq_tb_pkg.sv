@@ -25,6 +25,7 @@ package txiq_tb_pkg;
     bit two_prev;
     logic [3:0] enables;
     int drop_order;
+    longint reset_edge;
     longint edge_index;
     realtime at;
   } item_t;

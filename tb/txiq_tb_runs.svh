@@ -38,6 +38,8 @@
       chain_last_reported[c] = '0;
       chain_last_reported_at[c] = 0;
       lb_visits[c] = 0;
+      switch_edge[c] = -HIST;
+      leak_raised[c] = 0;
     end
     for (int d = 0; d < 3; d++) begin
       stops_done[d] = 0;
@@ -202,6 +204,128 @@
     final_checks();
   endtask
 
+  // The loop's leakage steps by 24 LSB at every visit of a chain, so that consecutive sets of one chain differ in
+  // every output and the edge at which a lane takes a set can be read exactly.
+  bit leak_steps = 0;
+  bit leak_raised[4];
+  real leak_step = 24.0;
+
+  function automatic void visit_started(int c);
+    if (!leak_steps) return;
+    leak_raised[c] = !leak_raised[c];
+    d_re[c] += leak_raised[c] ? leak_step : -leak_step;
+    d_im[c] -= leak_raised[c] ? leak_step : -leak_step;
+  endfunction
+
+  function automatic real domain_period(int dom);
+    case (dom)
+      DOM_CORE: return 2.0 * core_half;
+      DOM_TX: return 2.0 * tx_half;
+      default: return 2.0 * orx_half;
+    endcase
+  endfunction
+
+  // last clk_tx edge at or before t
+  function automatic longint tx_edge_at(realtime t);
+    longint low;
+    longint high;
+    longint mid;
+    low = (tx_edge > HIST - 1) ? tx_edge - HIST + 1 : 1;
+    high = tx_edge;
+    if (tx_time[hist_index(low)] > t) return low - 1;
+    while (low < high) begin
+      mid = (low + high + 1) / 2;
+      if (tx_time[hist_index(mid)] <= t) low = mid;
+      else high = mid - 1;
+    end
+    return low;
+  endfunction
+
+  // last output that fits set a alone and the first after it that fits set b alone
+  function automatic void find_switch(int c, coef_t a, coef_t b, longint low, longint high, output longint last_a,
+                                      output longint first_b);
+    logic [96:0] o;
+    logic [96:0] x;
+    logic [96:0] p;
+    bit is_a;
+    bit is_b;
+    last_a = -1;
+    first_b = -1;
+    for (longint t = low; t <= high; t++) begin
+      o = out_hist[hist_index(t)];
+      x = in_hist[hist_index(t - 3)];
+      p = in_hist[hist_index(t - 4)];
+      if (!o[96] || !x[96]) continue;
+      is_a = lane_eval(x[24*c+:24], p[24*c+:24], a) == o[24*c+:24];
+      is_b = lane_eval(x[24*c+:24], p[24*c+:24], b) == o[24*c+:24];
+      if (is_a && !is_b) last_a = t;
+      if (is_b && !is_a && last_a >= 0) begin
+        first_b = t;
+        return;
+      end
+    end
+  endfunction
+
+  // the sample at the copy edge is the first with the new set, and it leaves three edges later
+  function automatic bit copy_within(longint last_a, longint first_b, realtime from_at, realtime to_at);
+    return tx_time[hist_index(last_a - 2)] >= from_at && tx_time[hist_index(first_b - 3)] <= to_at;
+  endfunction
+
+  // time for a coefficient handshake to return to idle after the copy: the acknowledge crosses into clk_core, the
+  // request falls and crosses into clk_tx, the acknowledge falls and crosses back, each in up to three edges
+  function automatic real handshake_return_ns();
+    return 6.0 * domain_period(DOM_CORE) + 3.0 * domain_period(DOM_TX);
+  endfunction
+
+  function automatic longint resend_edges();
+    return longint'($ceil(handshake_return_ns() / domain_period(DOM_TX))) + 1;
+  endfunction
+
+  // reported sets per chain
+  coef_t stop_history[4][$];
+  int stop_met[3];
+
+  // A stop meets a transfer when the lane takes the set between the stop's request and its end, or before the
+  // request by no more than the handshake needs to return to idle.
+  function automatic bit transfer_in_stop(int c, coef_t a, coef_t b, realtime req_at, realtime end_at,
+                                          output bit judged, output realtime copy_at);
+    longint low;
+    longint high;
+    longint last_a;
+    longint first_b;
+    realtime from_at;
+    from_at = req_at - handshake_return_ns();
+    low = tx_edge_at(from_at) - 8;
+    high = tx_edge_at(end_at) + 8;
+    judged = !(low < tx_edge - HIST + 8 || high > tx_edge);
+    copy_at = 0;
+    if (!judged || a == b) return 0;
+    find_switch(c, a, b, low, high, last_a, first_b);
+    if (first_b < 0) return 0;
+    copy_at = tx_time[hist_index(first_b - 3)];
+    return copy_within(last_a, first_b, from_at, end_at);
+  endfunction
+
+  function automatic bit stop_met_transfer(realtime req_at, realtime end_at, output string text);
+    bit judged;
+    realtime copy_at;
+    text = "no transfer";
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j + 1 < stop_history[c].size(); j++) begin
+        if (transfer_in_stop(c, stop_history[c][j], stop_history[c][j + 1], req_at, end_at, judged, copy_at)) begin
+          text = $sformatf("the transfer of set %s to chain %0d, copy edge %0.1f ns after the request",
+                           coef_text(stop_history[c][j + 1]), c, copy_at - req_at);
+          return 1;
+        end
+        if (!judged) begin
+          text = "out of the transmit history, not judged";
+          return 0;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   // stop and restart at random points
   task automatic run_stop_restart();
     int order[60];
@@ -216,22 +340,10 @@
     int per_gap;
     realtime req_at[$];
     realtime ack_fall_at[$];
-    longint ack_rise_edge[$];
-    coef_t chain_history[4][$];
     int sets_seen[4];
     bit watching;
-    longint first;
-    longint last;
-    logic [96:0] o;
-    logic [96:0] x;
-    logic [96:0] p;
-    bit is_old;
-    bit is_new;
-    bit old_seen;
-    bit hit;
-    int met;
-    int met_by_domain[3];
-    watchdog_ns = 1.5e6;
+    string text;
+    watchdog_ns = 3.6e6;
     short_settings(32);
     set_tol_w = 1000.0;
     set_tol_c = 8.0;
@@ -244,31 +356,28 @@
       order[k] = swap;
     end
 
-    // stop edges and each chain's reported sets, for the stops that meet a transfer
+    // stop edges and each chain's reported sets
     watching = 1;
     for (int c = 0; c < 4; c++) begin
-      chain_history[c].push_back(cur_set[c]);
+      stop_history[c].delete();
+      stop_history[c].push_back(cur_set[c]);
       sets_seen[c] = chain_sets[c];
     end
     fork
       while (watching) begin
         @(posedge stop_req_core or posedge stop_req_tx or posedge stop_req_orx);
-        req_at.push_back($realtime);
-      end
-      while (watching) begin
-        @(posedge stop_ack_core or posedge stop_ack_tx or posedge stop_ack_orx);
-        ack_rise_edge.push_back(tx_edge);
+        if (watching) req_at.push_back($realtime);
       end
       while (watching) begin
         @(negedge stop_ack_core or negedge stop_ack_tx or negedge stop_ack_orx);
-        ack_fall_at.push_back($realtime);
+        if (watching) ack_fall_at.push_back($realtime);
       end
       while (watching) begin
         @(negedge clk_ring);
         for (int c = 0; c < 4; c++) begin
           if (chain_sets[c] != sets_seen[c]) begin
             sets_seen[c] = chain_sets[c];
-            chain_history[c].push_back(chain_last_reported[c]);
+            stop_history[c].push_back(chain_last_reported[c]);
           end
         end
       end
@@ -302,63 +411,181 @@
     if (w[15:0] < 4) fail($sformatf("only %0d coefficient transfers during the stop test", w[15:0]));
     final_checks();
     watching = 0;
+    poll_on = 1;
 
-    // stops that met a transfer
-    // A stop counts when tx_out shows a chain taking its next set at a clk_tx edge after stop_req rose and no
-    // later than the fall of stop_ack, or for clk_tx the edge after it, at which a set that waited is copied.
-    // Only a sample that fits the earlier set alone and a later one that fits the next set alone pin that edge,
-    // and with clk_tx gated only samples wholly before the acknowledge or wholly after the restart are used.
-    met = 0;
-    met_by_domain = '{0, 0, 0};
-    if (req_at.size() != 60 || ack_rise_edge.size() != 60 || ack_fall_at.size() != 60)
-      fail($sformatf("stop edges seen: %0d requests, %0d acknowledges, %0d releases for 60 stops", req_at.size(),
-                     ack_rise_edge.size(), ack_fall_at.size()));
-    for (int i = 0; i < 60 && i < req_at.size() && i < ack_fall_at.size() && i < ack_rise_edge.size(); i++) begin
+    // random stops that met a transfer
+    stop_met = '{0, 0, 0};
+    if (req_at.size() != 60 || ack_fall_at.size() != 60)
+      fail($sformatf("stop edges seen: %0d requests and %0d releases for 60 stops", req_at.size(), ack_fall_at.size()));
+    for (int i = 0; i < 60 && i < req_at.size() && i < ack_fall_at.size(); i++) begin
       dom = order[i];
-      first = ack_rise_edge[i];
-      while (first > 1 && tx_time[hist_index(first)] > req_at[i]) first--;
-      first++;
-      last = ack_rise_edge[i];
-      while (last < tx_edge && tx_time[hist_index(last + 1)] <= ack_fall_at[i]) last++;
-      if (dom == DOM_TX) last++;
-      if (tx_edge - (first - 4) >= HIST || last + 3 > tx_edge) begin
-        note($sformatf("stop %0d of %s is out of the transmit history and is not judged", i, dom_name(dom)));
-        continue;
-      end
-      hit = 0;
-      for (int c = 0; c < 4 && !hit; c++) begin
-        for (int j = 0; j + 1 < chain_history[c].size() && !hit; j++) begin
-          if (chain_history[c][j] == chain_history[c][j + 1]) continue;
-          old_seen = 0;
-          for (longint t = first + 2; t <= last + 3 && !hit; t++) begin
-            if (dom == DOM_TX && t > ack_rise_edge[i] && t < last + 3) continue;
-            o = out_hist[hist_index(t)];
-            x = in_hist[hist_index(t - 3)];
-            p = in_hist[hist_index(t - 4)];
-            if (!o[96] || !x[96]) continue;
-            is_old = lane_eval(x[24*c+:24], p[24*c+:24], chain_history[c][j]) == o[24*c+:24];
-            is_new = lane_eval(x[24*c+:24], p[24*c+:24], chain_history[c][j + 1]) == o[24*c+:24];
-            if (is_old && !is_new) old_seen = 1;
-            if (is_new && !is_old && old_seen) hit = 1;
-          end
-          if (hit) note($sformatf("stop %0d of %s met the transfer of set %s to chain %0d", i, dom_name(dom),
-                                  coef_text(chain_history[c][j + 1]), c));
-        end
-      end
-      if (hit) begin
-        met++;
-        met_by_domain[dom]++;
+      if (stop_met_transfer(req_at[i], ack_fall_at[i] + ((dom == DOM_TX) ? domain_period(DOM_TX) : 0.0), text)) begin
+        stop_met[dom]++;
+        note($sformatf("random stop %0d of %s met %s", i, dom_name(dom), text));
+      end else if (text != "no transfer") begin
+        note($sformatf("random stop %0d of %s: %s", i, dom_name(dom), text));
       end
     end
-    $display("FIGURE stop_met_transfers %0d", met);
-    note($sformatf("stops that met a transfer: clk_core %0d, clk_tx %0d, clk_orx %0d", met_by_domain[DOM_CORE],
-                   met_by_domain[DOM_TX], met_by_domain[DOM_ORX]));
+    note($sformatf("random stops that met a transfer: clk_core %0d, clk_tx %0d, clk_orx %0d", stop_met[DOM_CORE],
+                   stop_met[DOM_TX], stop_met[DOM_ORX]));
+
+    aimed_stops();
+    $display("FIGURE stop_met_transfers %0d", stop_met[DOM_CORE] + stop_met[DOM_TX] + stop_met[DOM_ORX]);
+    $display("FIGURE stop_met_transfers_core %0d", stop_met[DOM_CORE]);
+    $display("FIGURE stop_met_transfers_tx %0d", stop_met[DOM_TX]);
+    $display("FIGURE stop_met_transfers_orx %0d", stop_met[DOM_ORX]);
+    for (int d = 0; d < 3; d++)
+      if (stop_met[d] < 3) fail($sformatf("only %0d stops of %s met a coefficient transfer", stop_met[d], dom_name(d)));
+    final_checks();
+  endtask
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      0: return "request rising";
+      1: return "request held";
+      2: return "acknowledge";
+      default: return "release";
+    endcase
+  endfunction
+
+  // stop request time from the copy edge for each phase
+  function automatic real aim_offset(int phase);
+    case (phase)
+      0: return -3.0 * domain_period(DOM_TX);
+      1: return -1.5 * domain_period(DOM_TX);
+      2: return 1.0 * domain_period(DOM_CORE);
+      default: return 4.0 * domain_period(DOM_CORE) + 1.5 * domain_period(DOM_TX);
+    endcase
+  endfunction
+
+  // A new visit hands the previous chain's pair B to the estimator, whose set reaches the lanes a fixed number of
+  // clk_core cycles later, so the visit change is the anchor of the aim.
+  task automatic wait_visit_anchor(output int chain, output realtime at, output longint anchor_edge,
+                                   output coef_t in_lane, output int sets);
+    wait_new_visit();
+    chain = lb_visit_from;
+    at = lb_change_time;
+    anchor_edge = tx_edge;
+    in_lane = chain_last_reported[chain];
+    sets = chain_sets[chain];
+  endtask
+
+  task automatic wait_chain_set(input int chain, input int sets, input longint max_cycles, output bit ok);
+    longint start;
+    start = core_cycles;
+    ok = 1;
+    while (chain_sets[chain] == sets) begin
+      #500;
+      if (core_cycles - start > max_cycles) begin
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic anchored_copy(input int chain, input longint anchor_edge, input coef_t in_lane,
+                               output realtime copy_at, output bit exact);
+    longint last_a;
+    longint first_b;
+    copy_at = 0;
+    exact = 0;
+    find_switch(chain, in_lane, chain_last_reported[chain], anchor_edge, tx_edge - 1, last_a, first_b);
+    if (first_b < 0) return;
+    copy_at = tx_time[hist_index(first_b - 3)];
+    exact = (first_b - last_a == 1);
+  endtask
+
+  // stops aimed at the phases of a coefficient transfer
+  task automatic aimed_stops();
+    int chain;
+    int sets;
+    int dom;
+    int phase;
+    realtime anchor_at;
+    realtime aim_at;
+    realtime req_at;
+    realtime end_at;
+    realtime copy_at;
+    real lead;
+    real hold;
+    longint anchor_edge;
+    coef_t in_lane;
+    bit ok;
+    bit exact;
+    bit hit;
+    bit judged;
+
+    // RUN.clear starts every pair afresh, so that each set follows the stepped leakage of its own visit. The set
+    // measured comes from the first visit that took the RUN word.
+    ring_write(REG_RUN, 24'h00003F);
+    leak_steps = 1;
+    #2000;
+    wait_visit_anchor(chain, anchor_at, anchor_edge, in_lane, sets);
+    wait_chain_set(chain, sets, 20000, ok);
+    if (!ok) fail($sformatf("chain %0d got no set within 20000 clk_core cycles of its pair B", chain));
+    poll_pause();
+    wait_visit_anchor(chain, anchor_at, anchor_edge, in_lane, sets);
+    poll_on = 1;
+    wait_chain_set(chain, sets, 20000, ok);
+    if (!ok) begin
+      fail($sformatf("chain %0d got no set within 20000 clk_core cycles of its pair B", chain));
+      return;
+    end
+    anchored_copy(chain, anchor_edge, in_lane, copy_at, exact);
+    if (copy_at == 0 || !exact) begin
+      fail($sformatf("chain %0d's set %s has no clear copy edge after the visit change at %0.1f ns", chain,
+                     coef_text(chain_last_reported[chain]), anchor_at));
+      return;
+    end
+    lead = copy_at - anchor_at;
+    note($sformatf("copy edge %0.1f ns (%0.1f clk_core cycles) after the visit change", lead,
+                   lead / domain_period(DOM_CORE)));
+
+    for (int i = 0; i < 12; i++) begin
+      dom = i % 3;
+      phase = i / 3;
+      poll_pause();
+      wait_visit_anchor(chain, anchor_at, anchor_edge, in_lane, sets);
+      aim_at = anchor_at + lead + aim_offset(phase);
+      if (aim_at < $realtime + 1.0) begin
+        fail($sformatf("aimed stop of %s at the %s: aim at %0.1f ns already passed", dom_name(dom), phase_name(phase),
+                       aim_at));
+        poll_on = 1;
+        continue;
+      end
+      #(aim_at - $realtime);
+      req_at = $realtime;
+      hold = real'(30 + ($urandom % 2000));
+      stop_sequence(dom, hold, ($urandom % 2) == 1);
+      end_at = $realtime + ((dom == DOM_TX) ? domain_period(DOM_TX) : 0.0);
+      poll_on = 1;
+      wait_chain_set(chain, sets, 20000, ok);
+      if (!ok) begin
+        fail($sformatf("chain %0d got no set after the stop of %s aimed at the %s", chain, dom_name(dom),
+                       phase_name(phase)));
+        continue;
+      end
+      hit = transfer_in_stop(chain, in_lane, chain_last_reported[chain], req_at, end_at, judged, copy_at);
+      anchored_copy(chain, anchor_edge, in_lane, copy_at, exact);
+      if (!judged || copy_at == 0) begin
+        fail($sformatf("chain %0d: no copy edge of set %s after the stop of %s aimed at the %s", chain,
+                       coef_text(chain_last_reported[chain]), dom_name(dom), phase_name(phase)));
+        continue;
+      end
+      if (hit) stop_met[dom]++;
+      note($sformatf("stop of %s aimed at the %s, %0.1f cycles from the expected copy edge: copy %0.1f ns after it, %s",
+                     dom_name(dom), phase_name(phase), (req_at - anchor_at - lead) / domain_period(dom),
+                     copy_at - anchor_at - lead, hit ? "met the transfer" : "missed it"));
+    end
+    note($sformatf("all stops that met a transfer: clk_core %0d, clk_tx %0d, clk_orx %0d", stop_met[DOM_CORE],
+                   stop_met[DOM_TX], stop_met[DOM_ORX]));
   endtask
 
   bit side_done = 0;
 
   // a set held in flight: clk_tx stopped once clk_core is on a new chain
-  task automatic hold_set_in_flight(output int chain, output coef_t held, output bit ok);
+  task automatic hold_set_in_flight(output int chain, output coef_t held, output bit ok,
+                                   input longint after_cycles = 0);
     int order_before;
     longint start;
     int visits;
@@ -375,6 +602,7 @@
           return;
         end
       end
+      while (core_cycles < lb_change_cycle + after_cycles) @(posedge clk_core);
       stop_request(DOM_TX);
       clock_stop(DOM_TX);
       order_before = global_order;
@@ -385,8 +613,8 @@
       while (core_cycles - start < 30000) begin
         poll_force = 1;
         poll_once();
-        if (global_order > order_before && tuples_since_reset > acked_since_reset) begin
-          ok = 1;
+        if (global_order > order_before) begin
+          ok = tuples_since_reset > acked_since_reset;
           break;
         end
       end
@@ -395,7 +623,7 @@
         chain = last_tuple_chain;
         held = last_tuple;
       end else begin
-        note("no set sent while clk_tx was stopped, trying again");
+        note("no set held while clk_tx was stopped, trying again");
         clock_start(DOM_TX, 0);
         stop_release(DOM_TX);
       end
@@ -407,7 +635,7 @@
   task automatic post_timed(input bit [6:0] addr, input bit [23:0] data, output realtime take_at);
     int id;
     id = ring_post(1, addr, data);
-    while (!ring_sending || ring_queue.size() != 0) @(posedge clk_ring);
+    while (!ring_sending || ring_sending_id != id) @(posedge clk_ring);
     take_at = $realtime + 32.0 * 2.0 * ring_half;
   endtask
 
@@ -550,44 +778,115 @@
     end
   endtask
 
-  // resets at each cycle offset of a coefficient or configuration transfer
+  // A reset of dom k clk_tx cycles after the copy edge of a set held in flight, before it when k is negative.
+  // stop_req_tx falls just after an edge of the restarted clock, so that the set is copied at the fourth edge after.
+  task automatic coefficient_reset(input int dom, input int k, input longint capture_cycles);
+    int chain;
+    int steps;
+    coef_t held;
+    coef_t in_lane;
+    bit ok;
+    bit held_in_lane;
+    realtime take_at;
+    realtime start_at;
+    realtime copy_at;
+    real period;
+    real offset;
+    longint copy_edge;
+    longint stop_edge;
+    longint last_a;
+    longint first_b;
+    logic [23:0] count_before;
+    logic [23:0] w;
+    string outcome;
+    period = domain_period(DOM_TX);
+    hold_set_in_flight(chain, held, ok, capture_cycles);
+    if (!ok) return;
+    stop_edge = tx_edge;
+    if (dom == DOM_TX) read_status_word(ST_TRANSFERS, count_before);
+    poll_pause();
+    chain_drain(chain);
+    in_lane = cur_set[chain];
+
+    // copy edge placed against the reset's take
+    post_timed(REG_CONTROL, 24'(1 << dom), take_at);
+    void'(ring_post(1, REG_CONTROL, 24'h0));
+    clock_start(DOM_TX, ($urandom % 2) == 1);
+    @(posedge clk_tx);
+    @(posedge clk_tx);
+    start_at = $realtime;
+    steps = int'($floor((take_at - start_at) / period)) - k;
+    copy_at = start_at + real'(steps) * period;
+    #(copy_at - 4.0 * period + 1.0 - $realtime);
+    stop_release(DOM_TX);
+    if (take_at > copy_at - period + 1.0 && magnitude($realtime - (copy_at - period)) > period / 2.0)
+      fail($sformatf("stop_ack_tx fell %0.1f ns from the third clk_tx edge after stop_req_tx fell",
+                     $realtime - (copy_at - period)));
+    ring_idle();
+    #3000;
+
+    // outcome
+    offset = take_at - copy_at;
+    copy_edge = tx_edge_at(copy_at + period / 2.0);
+    chain_drain(chain);
+    held_in_lane = cur_set[chain] == held;
+    find_switch(chain, in_lane, held, stop_edge - 16, tx_edge - 1, last_a, first_b);
+    read_status_word(ST_TRANSFERS, w);
+    if (dom == DOM_CORE) begin
+      outcome = held_in_lane ? "the held set reached the lane" : "the held set was lost";
+      if (!held_in_lane && cur_set[chain] != in_lane)
+        fail($sformatf("chain %0d holds %s after a clk_core reset, neither the held set nor %s", chain,
+                       coef_text(cur_set[chain]), coef_text(in_lane)));
+      if (offset > 0.0 && !held_in_lane)
+        fail($sformatf("held set lost though clk_core was reset %0.1f ns after its copy edge", offset));
+      if (offset < -3.0 * period && held_in_lane)
+        fail($sformatf("held set copied though clk_core was reset %0.1f clk_tx cycles before its copy edge",
+                       -offset / period));
+      if (w[15:0] != 0) fail($sformatf("TRANSFERS %0d after a clk_core reset", w[15:0]));
+    end else begin
+      outcome = held_in_lane ? "the held set is in the lane" : "the lanes are at zero";
+      if (!held_in_lane && cur_set[chain] != '0)
+        fail($sformatf("chain %0d holds %s after a clk_tx reset, neither the held set nor zero", chain,
+                       coef_text(cur_set[chain])));
+      if (offset < 0.0 && !held_in_lane)
+        fail($sformatf("set that clk_core held not copied after a clk_tx reset %0.1f ns before its copy edge", -offset));
+      if (offset > 4.0 * domain_period(DOM_CORE) && held_in_lane)
+        fail($sformatf("set copied again though clk_tx was reset %0.1f ns after the copy, past clk_core's acknowledge",
+                       offset));
+      if (w[15:0] != count_before[15:0] + 16'd1)
+        fail($sformatf("TRANSFERS %0d after a clk_tx reset, %0d before: the held set is acknowledged once", w[15:0],
+                       count_before[15:0]));
+    end
+
+    // copy edge, where the lane shows the set before the reset acts
+    if ((dom == DOM_CORE && held_in_lane) || (dom == DOM_TX && offset > 4.0 * period)) begin
+      if (first_b < 0 || copy_edge < last_a - 2 || copy_edge > first_b - 3)
+        fail($sformatf("chain %0d took the held set between edges %0d and %0d, not at edge %0d", chain, last_a - 2,
+                       first_b - 3, copy_edge));
+    end
+    note($sformatf("%s reset %0.2f clk_tx cycles from the copy edge of chain %0d: %s", dom_name(dom), offset / period,
+                   chain, outcome));
+    poll_on = 1;
+  endtask
+
+  // resets at each cycle offset of a coefficient transfer
   task automatic run_reset_offsets();
     int chain;
     coef_t held;
     bit ok;
-    realtime take_at;
     logic [23:0] w;
-    int copied;
-    logic [3:0] mask;
-    watchdog_ns = 2.0e6;
+    longint capture_cycles;
+    watchdog_ns = 5.5e6;
     resume_estimation(8, 4'h3);
     poll_until_chain_sets(1, 4'h1, 40000);
+    leak_steps = 1;
 
-    // clk_tx reset while the request is high: the set is copied after the reset
-    for (int i = 0; i < 1; i++) begin
-      hold_set_in_flight(chain, held, ok);
-      if (!ok) break;
-      ring_write(REG_CONTROL, 24'h2);
-      clock_start(DOM_TX, i == 0);
-      #(real'($urandom % 400));
-      side_done = 0;
-      fork
-        begin
-          stop_release(DOM_TX);
-          side_done = 1;
-        end
-      join_none
-      #(real'($urandom % 2000));
-      ring_write(REG_CONTROL, 24'h0);
-      wait (side_done);
-      for (int t = 0; t < 100 && (acked_since_reset < tuples_since_reset || cur_set[chain] != held); t++) #2000;
-      if (cur_set[chain] != held || pending[chain].size() != 0)
-        fail($sformatf("chain %0d does not use the set held over its clk_tx reset: %s, held %s", chain,
-                       coef_text(cur_set[chain]), coef_text(held)));
-      if (acked_since_reset < tuples_since_reset)
-        fail("the set held over a clk_tx reset was not acknowledged");
-      note("clk_tx reset with a coefficient request high");
-    end
+    // clk_tx stops for a held set once pair A of the next chain is captured, so that the alignment goes on
+    capture_cycles = longint'(ring_reg[REG_SETTLE]) +
+                     longint'(real'(ring_reg[REG_CAPTURE]) * domain_period(DOM_TX) / domain_period(DOM_CORE)) + 40;
+
+    // clk_tx reset, request in the synchronizer to acknowledge low
+    for (int k = -4; k <= 5; k++) coefficient_reset(DOM_TX, k, capture_cycles);
 
     // clk_core reset while clk_core and clk_tx are stopped: the held set is lost and the count starts again once
     // clk_core runs
@@ -612,89 +911,109 @@
       note("clk_core reset with a coefficient request high and clk_core and clk_tx stopped");
     end
 
-    // clk_core reset at each clk_tx cycle of a coefficient transfer
-    copied = 0;
-    for (int k = 18; k < 22; k++) begin
-      string outcome;
-      hold_set_in_flight(chain, held, ok);
-      if (!ok) break;
-      poll_pause();
-      post_timed(REG_CONTROL, 24'h1, take_at);
-      void'(ring_post(1, REG_CONTROL, 24'h0));
-      #(take_at - $realtime - real'(k) * 2.0 * tx_half - 0.5);
-      clock_start(DOM_TX, 0);
-      stop_release(DOM_TX);
-      ring_idle();
-      #3000;
-      poll_on = 1;
-      outcome = (cur_set[chain] == held) ? "reached the lane" : "was lost";
-      if (cur_set[chain] == held) copied++;
-      note($sformatf("clk_core reset %0d clk_tx cycles after the restart, held set %s", k, outcome));
-    end
-
-    if (copied == 0 || copied == 4)
-      note("clk_core resets missed the handshake window: the held set was always lost or always copied");
+    // clk_core reset, request in the synchronizer to acknowledge low seen in clk_core
+    for (int k = -4; k <= 7; k++) coefficient_reset(DOM_CORE, k, capture_cycles);
     wait_for_any_set(40000);
     final_checks();
   endtask
 
-  // resets at each cycle offset of a configuration transfer
-  task automatic run_config_offsets();
+  // A reset of dom offset_ns after the edge at which its root gate reopens, with the ring's request for the word
+  // written during the stop high. stop_req falls just after an edge, so that the gate reopens at the third edge.
+  task automatic config_reset(input int dom, input real offset_ns, input logic [23:0] word, output real landed);
+    int id;
+    int steps;
     bit ok;
     realtime take_at;
+    realtime start_at;
+    realtime open_at;
+    real period;
+    logic [23:0] w;
+    bit [6:0] address;
+    period = domain_period(dom);
+    address = (dom == DOM_CORE) ? REG_RUN : (dom == DOM_TX) ? REG_TX_CONFIG : REG_ORX_CONFIG;
+    if (dom == DOM_CORE) poll_pause();
+    stop_request(dom);
+    clock_stop(dom);
+    if (dom == DOM_ORX) obs_conjugate = word[0];
+    void'(ring_post(1, address, word));
+    id = ring_post(0, REG_RING_STATUS, 0);
+    post_timed(REG_CONTROL, 24'(1 << dom), take_at);
+    void'(ring_post(1, REG_CONTROL, 24'h0));
+
+    // gate edge placed against the reset's take
+    clock_start(dom, ($urandom % 2) == 1);
+    case (dom)
+      DOM_CORE: repeat (2) @(posedge clk_core);
+      DOM_TX: repeat (2) @(posedge clk_tx);
+      default: repeat (2) @(posedge clk_orx);
+    endcase
+    start_at = $realtime;
+    steps = int'($floor((take_at - offset_ns - start_at) / period));
+    open_at = start_at + real'(steps) * period;
+    #(open_at - 3.0 * period + 1.0 - $realtime);
+    stop_release(dom);
+    if (take_at > open_at + 1.0 && magnitude($realtime - open_at) > period / 2.0)
+      fail($sformatf("stop_ack of %s fell %0.1f ns from the third edge after stop_req fell", dom_name(dom),
+                     $realtime - open_at));
+    ring_wait_reply(id, w, ok);
+    if (!ok || !w[1 + dom])
+      fail($sformatf("RING_STATUS 0x%06h shows no %s transfer pending while it is stopped", w, dom_name(dom)));
+    ring_idle();
+    landed = (take_at - open_at) / period;
+  endtask
+
+  // Resets at each cycle offset of a configuration transfer. The domain takes the word as its gate reopens, so the
+  // offsets step by its own cycle there, and then by a ring cycle while the acknowledge crosses back and the
+  // request falls.
+  task automatic run_config_offsets();
+    bit ok;
     logic [23:0] w;
     logic [3:0] mask;
-    watchdog_ns = 1.2e6;
+    real offsets[13];
+    real landed;
+    int visited;
+    watchdog_ns = 2.4e6;
+    set_tol_w = 1000.0;
+    set_tol_c = 8.0;
     resume_estimation(8, 4'h3);
     wait_lb_change(20000, ok);
 
-    // clk_core reset at offsets of a configuration transfer; chains 1 and 2 take turns, so that the first visit
-    // after the reset moves the loopback outputs off their reset value at once
-    for (int k = 0; k < 8; k++) begin
+    // clk_core: chains 1 and 2 take turns, so that the first visit after the reset moves the loopback outputs off
+    // their reset value at once
+    for (int k = 0; k < 13; k++) begin
+      offsets[k] = (k < 7) ? real'(k - 2) * domain_period(DOM_CORE) : real'(k - 6) * 2.0 * ring_half;
       mask = (k % 2) ? 4'h2 : 4'h4;
-      poll_pause();
-      stop_request(DOM_CORE);
-      clock_stop(DOM_CORE);
-      ring_write(REG_RUN, {18'h0, 2'b01, mask});
-      ring_read(REG_RING_STATUS, w);
-      if (!w[1]) fail($sformatf("RING_STATUS 0x%06h shows no clk_core transfer pending while clk_core is stopped", w));
-      post_timed(REG_CONTROL, 24'h1, take_at);
-      void'(ring_post(1, REG_CONTROL, 24'h0));
-      #(take_at - $realtime - real'(k * 6) * 2.0 * core_half - 0.5);
-      clock_start(DOM_CORE, 0);
-      stop_release(DOM_CORE);
-      ring_idle();
+      config_reset(DOM_CORE, offsets[k], {18'h0, 2'b01, mask}, landed);
       run_recent[0] = run_recent[1];
-      for (int v = 0; v < 1; v++) begin
-        wait_lb_change(40000, ok);
-        if (!ok) fail("loopback outputs did not move after a clk_core reset");
-        if (!mask[lb_select])
-          fail($sformatf("chain %0d visited with RUN chains %b after a clk_core reset", lb_select, mask));
-      end
+      wait_lb_change(40000, ok);
+      visited = int'(lb_select);
+      if (!ok) fail("loopback outputs did not move after a clk_core reset");
+      else if (!mask[visited])
+        fail($sformatf("chain %0d visited with RUN chains %b after a clk_core reset", visited, mask));
       ring_read(REG_RING_STATUS, w);
       if (w[1]) fail("clk_core transfer still pending after the restart");
+      note($sformatf("clk_core reset %0.2f cycles after its gate reopened, RUN chains %b pending: visit to chain %0d",
+                     landed, mask, visited));
     end
     ring_write(REG_RUN, 24'h13);
     poll_on = 1;
 
-    // clk_tx and clk_orx resets at offsets of their configuration transfers
-    for (int k = 0; k < 4; k++) begin
-      int dom;
-      dom = (k % 2) ? DOM_ORX : DOM_TX;
-      stop_request(dom);
-      clock_stop(dom);
-      if (dom == DOM_TX) ring_write(REG_TX_CONFIG, 24'((k % 4 == 0) ? 4'h2 : 4'hF));
-      else ring_write(REG_ORX_CONFIG, 24'h0);
-      post_timed(REG_CONTROL, 24'(1 << dom), take_at);
-      void'(ring_post(1, REG_CONTROL, 24'h0));
-      #(take_at - $realtime - real'(k * 3) * 2.0 * tx_half - 0.5);
-      clock_start(dom, 0);
-      stop_release(dom);
-      ring_idle();
-      ring_read(REG_RING_STATUS, w);
-      if (w[3:2] != 0) fail($sformatf("RING_STATUS 0x%06h after clk_tx and clk_orx run again", w));
+    // clk_tx and clk_orx; the loop delivers the conjugate whenever ORX_CONFIG asks for it, so every set checks the
+    // word that clk_orx holds
+    for (int dom = DOM_TX; dom <= DOM_ORX; dom++) begin
+      for (int k = 0; k < 13; k++) begin
+        offsets[k] = (k < 7) ? real'(k - 2) * domain_period(dom) : real'(k - 6) * 2.0 * ring_half;
+        if (dom == DOM_TX) config_reset(dom, offsets[k], (k % 2) ? 24'hF : 24'h2, landed);
+        else config_reset(dom, offsets[k], (k % 2) ? 24'h1 : 24'h0, landed);
+        ring_read(REG_RING_STATUS, w);
+        if (w[1 + dom]) fail($sformatf("RING_STATUS 0x%06h: %s transfer still pending after the restart", w,
+                                       dom_name(dom)));
+        note($sformatf("%s reset %0.2f cycles after its gate reopened, new word pending: transfer done",
+                       dom_name(dom), landed));
+      end
     end
-    poll_until_chain_sets(chain_sets[0] + 1, 4'h1, 60000);
+    ring_write(REG_TX_CONFIG, 24'hF);
+    for (int c = 0; c < 2; c++) poll_until_chain_sets(chain_sets[c] + 1, 4'(1 << c), 60000);
     final_checks();
   endtask
 
