@@ -17,7 +17,7 @@ SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS = $(foreach name,$(SRAMS),$(WORK_HOME)/views/$(name).lef $(WORK_HOME)/views/$(name)_TT_1p8V_25C.lib)
 CONSTRAINTS = $(wildcard constraints/*.sdc) flow/flow.sdc
 
-.PHONY: all synth floorplan global_place place cts route eco final flow-ci flow-checks check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan global_place place cts route eco_clock eco final flow-ci flow-checks check-floorplan check-floorplan-bad
 .PHONY: model bench signoff test
 
 all: final
@@ -75,9 +75,25 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 
-# ECO round on the router's 5_3_fillcell.odb, written as 5_4_eco.odb
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl,))
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+# clock round on the router's 5_3_fillcell.odb, written as 5_4_clock.odb: up to three rounds, each on the one before,
+# until every domain is within the round's acceptance bounds
+$(eval $(call stamp,eco_clock,flow/eco_clock.tcl flow/eco_clock_parasitics.tcl flow/eco_route.tcl scripts/kit_extraction.tcl,))
+$(RESULTS)/5_4_clock.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco_clock.sha
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_clock_next.odb
+	for round in 1 2 3; do \
+		mv $(RESULTS)/5_4_clock_next.odb $(RESULTS)/5_4_clock_input.odb; \
+		cp $(RESULTS)/5_4_clock_input.odb $(RESULTS)/5_4_clock.odb; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_parasitics.tcl RUN_LOG_NAME_STEM=5_4_clock_parasitics_$$round; \
+		TXIQ_CLOCK_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock_$$round; \
+		test -f $(RESULTS)/5_4_clock_next.odb; \
+		if grep -q '^clock eco: .*passes through' $(LOGS)/5_4_clock_$$round.log; then break; fi; \
+	done
+	mv $(RESULTS)/5_4_clock_next.odb $(RESULTS)/5_4_clock.odb
+	rm -f $(RESULTS)/5_4_clock_input.odb
+
+# ECO round on the clock round's 5_4_clock.odb, written as 5_4_eco.odb
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/eco_route.tcl,))
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_clock.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -97,6 +113,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
+eco_clock: $(RESULTS)/5_4_clock.odb
 eco: $(RESULTS)/5_4_eco.odb
 
 # continuous integration: synthesis through global placement in a build of its own, then the checks on the placed database

@@ -207,3 +207,74 @@ each one.
      - The gating check is timed. The restart at the detection cycle is exercised at RTL and on the netlist
        without delays, so a runt from the latch window is not covered.
      - sign-off slack (clock gating); bench ``stop_restart``
+
+Clock round review
+------------------
+
+The clock round on the routed database (specification, "Clock distribution") was reviewed against the
+requirements and the clocking section alone, before its first run, with the stage figures of run S. The
+findings below held. The last column names what covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CK-1
+     - Without the clk_scan trunk the pin buffer drives about 2.5 mm of wire to four mux inputs, so it slows
+       down, and the shift-mode insertion can stay over 3.5 ns although the buffers' delay is gone.
+     - high
+     - The round extracts again and repeats, and in shift mode it can also move functional branches of the
+       latest domain.
+     - ``make clock-skew`` in shift mode; the round's measured figures in the run record
+   * - CK-2
+     - A bypass hands the buffer's load to its driver. Behind the clk_core gate the sdlclkp_4 then drives the
+       register tree's first net, and every sink on the driver's other branches moves later by an amount that
+       the prediction leaves out.
+     - medium
+     - The prediction is checked by the next round's extraction, which starts with the measured arrivals.
+     - the round's log, predicted against measured, in the run record
+   * - CK-3
+     - Moves only remove delay. A move that overshoots below the window cannot be undone.
+     - medium
+     - A move is taken only if every sink below it stays within 0.5 ns of the target or no earlier than the
+       domain's earliest sink. A miss after three rounds stays in the pending list.
+     - ``make clock-skew``
+   * - CK-4
+     - The older padding on the clk_orx and clk_ring muxes is too large once the clk_core and clk_tx trees
+       are earlier, so one domain sets the shift-mode insertion.
+     - high
+     - The shift-mode pass treats every sink of clk_scan as one domain and bypasses padding cells first.
+     - ``make clock-skew`` in shift mode
+   * - CK-5
+     - A moved sink launches earlier than its unmoved neighbours, so hold margins fall in both modes,
+       including the scan chains' short Q to SI hops, and setup falls into a sink that moved more than its
+       source, the SRAM inputs among them.
+     - medium
+     - The ECO round after the clock round repairs setup and hold with the flow's constraints, which time
+       clk_scan as well.
+     - sign-off slack at ss and ff in both modes (SRAM paths as estimates)
+   * - CK-6
+     - A macro clock pin taken onto a delay buffer's input net gets a longer wire from a weaker point, and
+       its slew can rise.
+     - medium
+     - None in the round. The ECO round splits leaves and upsizes drivers by slew.
+     - sign-off clocks and electrical
+   * - CK-7
+     - A move inside a domain must never cross a root gate or reach the island from the gated side, or a stop
+       would leave sinks running.
+     - high
+     - A load moves only onto its own driver's input net, and the pin buffers, muxes and gates never move, so
+       no sink changes its gate.
+     - bench ``stop_restart`` at RTL and on the final netlist (sign-off gatesim); equivalence
+   * - CK-8
+     - Rerouted clock nets that run past an SRAM, and the gaps of the removed cells, can break routing or
+       antenna rules.
+     - medium
+     - The touched nets are routed again in the incremental session, the gaps are filled, and the ECO round
+       repairs antennas.
+     - sign-off routing, antenna and drc

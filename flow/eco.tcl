@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(TXIQ_ROOT)/flow/eco_route.tcl
+load_design 5_4_clock.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # timing from the routed wires, extracted in the session before
@@ -11,8 +12,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 
 # what the round would mend
-# A routed database without a setup or hold miss, a net near the slew limit or a clock pin near its limit
-# passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
+# A routed database without a setup or hold miss, a net near the slew limit, a clock pin near its limit or an
+# antenna net passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
 # routed again for nothing.
 # The slew threshold stands 0.15 ns under the SDC's 0.75 ns, because sign-off's extraction read up to 0.1 ns more
 # than this session's on a 1 mm wire (run P). Output ports count, as their wires end at the die edge.
@@ -70,7 +71,9 @@ foreach pin [all_registers -clock_pins] {
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $eco_setup $eco_hold]
 puts [format "eco: %d nets at or over %.2f ns of slew, worst %.3f ns" $eco_slew_nets $eco_slew_limit $eco_slew_worst]
 puts [format "eco: %d register clock pins over %.3f ns" $eco_clock_pins $eco_leaf_limit]
-if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0} {
+set eco_antennas [check_antennas]
+puts "eco: $eco_antennas antenna nets"
+if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0 && $eco_antennas == 0} {
   puts "eco: nothing to mend, the routed database passes through unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
@@ -289,43 +292,6 @@ foreach net [dict values $touched] {
 }
 puts "eco: [llength $moved] new or resized cells, [dict size $touched] nets rerouted"
 
-global_route -end_incremental
-# The router can stop with DRT-1231 on a pin beside the patch. The nets of that cell lose their wires too and the
-# route is repeated, at most three times.
-set log $::env(LOG_DIR)/5_4_eco.log
-for {set attempt 1} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {incr attempt} {
-  set stuck ""
-  if {[file exists $log]} {
-    set handle [open $log]
-    foreach line [split [read $handle] "\n"] {
-      regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line -> stuck
-    }
-    close $handle
-  }
-  if {$attempt > 3 || $stuck eq "" || [set inst [$block findInst $stuck]] eq "NULL"} {
-    error "eco: detailed route failed: $message"
-  }
-  puts "eco: detailed route stopped at $stuck, its nets are routed again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# antennas of the rerouted nets
-# A rerouted long net can break the rule again, and each repair needs another route, so up to three rounds.
-for {set round 1} {[set violations [check_antennas]] > 0 && $round <= 3} {incr round} {
-  puts "eco: antenna round $round, $violations nets"
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-}
-if {$violations > 0} {
-  error "eco: $violations antenna nets after three rounds"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
+eco_route $::env(LOG_DIR)/5_4_eco.log $::env(REPORTS_DIR)/5_eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -4,7 +4,8 @@ OWN_OPENROAD_PYTHON = openroad -threads 1 -no_init -no_splash -exit -python
 OWN_PYTHON = python3
 OWN_FINAL = $(RESULTS)/6_final.odb
 ODB ?= $(OWN_FINAL)
-# SPEF defaults to the final extraction with the final database, and to placement estimates with any other
+# SPEF defaults to the final extraction with the final database, and to placement estimates with any other;
+# the skew check reads the kit-rule extraction of each corner for the final database
 SPEF ?= $(if $(filter $(OWN_FINAL),$(ODB)),$(RESULTS)/6_final.spef,)
 MODE ?= func shift
 SKEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
@@ -13,13 +14,20 @@ SKEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
 
 own-checks: clock-skew clock-skew-bad utilization utilization-bad idle-power idle-power-bad
 
+# the final database extracted with the kit's rules for each corner, as sign-off extracts it
+$(OWN)/final_%.spef: $(OWN_FINAL) scripts/kit_extraction.tcl scripts/extract_final.tcl
+	mkdir -p $(OWN)
+	TXIQ_ODB=$< TXIQ_CORNER=$* TXIQ_SPEF=$@ $(OWN_OPENROAD) scripts/extract_final.tcl > $(OWN)/extract_$*.log 2>&1
+
 # skew and insertion delay, one session for each mode and corner
-clock-skew:
+FINAL_SPEFS = $(if $(filter $(OWN_FINAL),$(ODB)),$(foreach corner,$(SKEW_CORNERS),$(OWN)/final_$(corner).spef),)
+clock-skew: $(FINAL_SPEFS)
 	mkdir -p $(OWN)
 	status=0; \
 	for mode in $(MODE); do \
 		for corner in $(SKEW_CORNERS); do \
-			TXIQ_ODB=$(ODB) TXIQ_SPEF=$(SPEF) TXIQ_MODE=$$mode TXIQ_CORNER=$$corner WORK_HOME=$(WORK_HOME) \
+			spef=$(if $(FINAL_SPEFS),$(OWN)/final_$$corner.spef,$(SPEF)); \
+			TXIQ_ODB=$(ODB) TXIQ_SPEF=$$spef TXIQ_MODE=$$mode TXIQ_CORNER=$$corner WORK_HOME=$(WORK_HOME) \
 				$(OWN_OPENROAD) scripts/clock_skew.tcl > $(OWN)/clock_skew_$${mode}_$$corner.log 2>&1 || status=1; \
 			grep -v '^\[' $(OWN)/clock_skew_$${mode}_$$corner.log; \
 		done; \
