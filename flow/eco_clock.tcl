@@ -120,12 +120,14 @@ proc domain_figures {mode name} {
 }
 
 set within 1
+set outside {}
 foreach mode {func shift} {
   foreach name [expr {$mode eq "func" ? $domains : "scan"}] {
     lassign [domain_figures $mode $name] count earliest latest
     set ok [expr {$latest <= [dict get $accept $mode] && $latest - $earliest <= $skew_accept}]
     if {!$ok} {
       set within 0
+      lappend outside $name
     }
     puts [format "clock eco: round %d, %-5s %-4s %5d sinks, %.3f to %.3f ns, skew %.3f ns%s" $round $mode $name \
       $count $earliest $latest [expr {$latest - $earliest}] [expr {$ok ? "" : ", outside"}]]
@@ -268,6 +270,8 @@ proc compare_keys {a b} {
 }
 
 # moves, latest sink first
+# Only domains outside the acceptance bounds move: on run S's database a second round that took a domain already
+# within them from 3.29 to the 3.25 ns target left it at 3.39 ns, because each move hands load to its driver.
 # A sink that no move can bring down is passed over for the next one, whose move may make room for it.
 # A bypass of a buffer that feeds only this branch comes before moving one load up, and a move that brings the sink
 # under the target before a larger one. Shift-mode moves take only the clk_scan trunk and the padding, which
@@ -276,6 +280,9 @@ proc compare_keys {a b} {
 set moves {}
 foreach mode {func shift} {
   foreach name [expr {$mode eq "func" ? $domains : "scan"}] {
+    if {[lsearch -exact $outside $name] < 0} {
+      continue
+    }
     set stuck [dict create]
     for {set step 0} {$step < 100 && [dict size $stuck] < 25} {incr step} {
       set latest ""
