@@ -92,10 +92,11 @@ $(RESULTS)/5_4_clock.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco_clock.sha
 	rm -f $(RESULTS)/5_4_clock_input.odb
 
 # ECO round on the clock round's 5_4_clock.odb, written as 5_4_eco.odb
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/eco_route.tcl,))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/eco_route.tcl flow/eco_antennas.tcl,))
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_clock.odb $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	TXIQ_ANTENNA_DB=5_4_eco.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=5_4_eco_antennas
 
 # the final report and GDS from the ECO round's database, which is the router's database unchanged when the round
 # finds nothing to mend; with USE_FILL unset the flow's fill step is only a copy

@@ -12,8 +12,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 
 # what the round would mend
-# A routed database without a setup or hold miss, a net near the slew limit, a clock pin near its limit or an
-# antenna net passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
+# A routed database without a setup or hold miss, a net near the slew limit or a clock pin near its limit
+# passes through unchanged, so that the final stage always reads this stage's database and no clean layout is
 # routed again for nothing.
 # The slew threshold stands 0.15 ns under the SDC's 0.75 ns, because sign-off's extraction read up to 0.1 ns more
 # than this session's on a 1 mm wire (run P). Output ports count, as their wires end at the die edge.
@@ -71,9 +71,7 @@ foreach pin [all_registers -clock_pins] {
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $eco_setup $eco_hold]
 puts [format "eco: %d nets at or over %.2f ns of slew, worst %.3f ns" $eco_slew_nets $eco_slew_limit $eco_slew_worst]
 puts [format "eco: %d register clock pins over %.3f ns" $eco_clock_pins $eco_leaf_limit]
-set eco_antennas [check_antennas]
-puts "eco: $eco_antennas antenna nets"
-if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0 && $eco_antennas == 0} {
+if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0} {
   puts "eco: nothing to mend, the routed database passes through unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -366,8 +366,10 @@ foreach move $moves {
   lappend drivers $driver
 }
 
-# buffers left without a load go, with the diodes and dummy loads on their outputs
-# A removed padding cell can leave the buffer before it without a load, so the search repeats.
+# buffers left without a load go, with the dummy loads on their outputs
+# A removed padding cell can leave the buffer before it without a load, so the search repeats. The antenna
+# diodes on a removed net join the net before it: the antenna repair numbers its new diodes by their count, and
+# after diodes were removed it made one under a name in use and stopped with signal 11.
 set removed 0
 for {set again 1} {$again} {} {
   set again 0
@@ -378,9 +380,17 @@ for {set again 1} {$again} {} {
     }
     set output [[$buffer findITerm X] getNet]
     dict set touched [[[$buffer findITerm A] getNet] getName] 1
+    set input [[$buffer findITerm A] getNet]
     foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        odb::dbInst_destroy [$iterm getInst]
+      set inst [$iterm getInst]
+      if {$inst eq $buffer} {
+        continue
+      }
+      if {[string match *diode* [[$inst getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect $input
+      } else {
+        odb::dbInst_destroy $inst
       }
     }
     dict unset touched [$output getName]
@@ -416,9 +426,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# antennas are left to the ECO round
-# With cells destroyed inside the incremental global route, the antenna repair after it stopped on a stale pin
-# (signal 11). The ECO round checks and repairs antennas in a session of its own.
-eco_route $::env(LOG_DIR)/5_4_clock_$round.log $::env(REPORTS_DIR)/5_clock_drc.rpt 0
-puts "clock eco: round $round, [check_antennas] antenna nets left to the ECO round"
+# antennas are left to the session after the ECO round
+eco_route $::env(LOG_DIR)/5_4_clock_$round.log $::env(REPORTS_DIR)/5_clock_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_clock_next.odb

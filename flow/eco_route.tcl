@@ -1,8 +1,8 @@
 # incremental routing of an ECO round
 # The router can stop with DRT-1231 on a pin beside the patch. The nets of that cell lose their wires too and the
-# route is repeated, at most three times. A rerouted long net can break the antenna rule again, and each repair
-# needs another route, so up to three rounds.
-proc eco_route {log drc {antennas 1}} {
+# route is repeated, at most three times. Antennas are repaired afterwards in a session of their own
+# (flow/eco_antennas.tcl).
+proc eco_route {log drc} {
   set block [ord::get_db_block]
   global_route -end_incremental
   for {set attempt 1} {[catch {detailed_route -output_drc $drc -verbose 1} message]} {incr attempt} {
@@ -24,15 +24,6 @@ proc eco_route {log drc {antennas 1}} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-  }
-
-  for {set round 1} {$antennas && [set violations [check_antennas]] > 0 && $round <= 3} {incr round} {
-    puts "eco: antenna round $round, $violations nets"
-    repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $drc -verbose 1
-  }
-  if {$antennas && $violations > 0} {
-    error "eco: $violations antenna nets after three rounds"
   }
 
   filler_placement $::env(FILL_CELLS)
