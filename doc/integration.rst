@@ -4,10 +4,10 @@ Integration
 ``txiq`` is delivered as one flat hard block in sky130hd, 2,413.16 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. Release 1.0 passes the ``signoff``
-command and is not signed off: the clock insertion delay and skew limits are missed at ss (Open items). The
-figures below are those of run S, the final design of its run record, unless they are marked as run M's. The
-floorplan fixes the pins, so their positions are the same in every run from M to S.
+met5, so the block is an obstruction on every layer up to met5. Release 1.1 passes the ``signoff``
+command and is not signed off: the clock insertion delay limit is missed in shift mode at ss (Open items). The
+figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as run M's. The floorplan fixes
+the pins, so their positions are the same in every run from M to U.
 
 Outline and pins
 ----------------
@@ -95,25 +95,25 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
      - system PLL
      - north, x = 1,680.6
      - 0.38 / 0.05
-     - 3.209 / 1.781 / 1.188
+     - 2.983 / 1.656 / 1.104
    * - clk_tx
      - 16.276
      - converter interface, stops with the carrier
      - west, y = 868.7
      - 0.49 / 0.05
-     - 3.007 / 1.664 / 1.110
+     - 2.963 / 1.639 / 1.091
    * - clk_orx
      - 16.276
      - observation converter
      - south, x = 937.2
      - 0.49 / 0.05
-     - 2.405 / 1.325 / 0.882
+     - 2.402 / 1.324 / 0.882
    * - clk_ring
      - 100
      - configuration ring
      - north, x = 2,299.8
      - 3.0 / 0.05
-     - 1.850 / 1.064 / 0.719
+     - 1.848 / 1.063 / 0.718
    * - clk_scan
      - 40
      - test pin, shift only
@@ -124,7 +124,7 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
 With the trees propagated, the uncertainty is the margin left for the jitter of the clock at the pin. Every
 clock is defined with a 50% duty cycle and no distortion is budgeted. The constraints assume that a
 sky130_fd_sc_hd__clkbuf_8 drives each clock pin. The mean arrival is the mean clock latency at the domain's
-registers, measured from an ideal edge at the pin by ``make views`` on run S with sign-off's extraction. It is
+registers, measured from an ideal edge at the pin by ``make views`` on run U with sign-off's extraction. It is
 the reference of every port budget below.
 
 Root gates and stopped clocks
@@ -211,8 +211,10 @@ asynchronously, and any capture in that domain is abandoned.
 The testbench run ``stop_restart`` stops each of the three domains 20 times at random points while the others
 run: 60 stops in random order, each held for 30 ns to 2 us (one in eight clk_tx stops for 5 to 15 us), half of
 them restarted with a 0.4 ns first pulse, within 50,000 clk_core cycles and with at least four coefficient
-transfers. It passed at RTL and on both netlists of run S, with 43,679 clk_core cycles for the 60 stops, 5 transfers
-(4 of them within the stops), one stop that met a transfer (a clk_orx stop) and no mismatch against the model. Every clock in the testbench stops in its low phase. A clock stopped high was not
+transfers. Twelve more stops are aimed at the four phases of a coefficient transfer (request rising, request
+held, acknowledge, release) in each domain. It passed at RTL and on both netlists of run U, with 43,679 clk_core
+cycles for the 60 random stops, 5 transfers, 13 stops that met a transfer (clk_core 4, clk_tx 4, clk_orx 5) and no
+mismatch against the model. With seed 23 it fails at RTL (Open items). Every clock in the testbench stops in its low phase. A clock stopped high was not
 simulated, so the chip should stop each clock low. The run ``lost_clock`` stops each clock without a request.
 
 Resets
@@ -396,7 +398,7 @@ load.
      -
      - 7.162 / 2.117
 
-In the sign-off of run S every path from or to a port met its budget in both modes at ss, tt and ff.
+In the sign-off of run U every path from or to a port met its budget in both modes at ss, tt and ff.
 
 Scan
 ----
@@ -432,7 +434,7 @@ one of the views.
      - 306
 
 The block has 4,797 scan registers, and a full load takes 999 clk_scan cycles (40 us at 25 MHz). ``make
-scan-shift`` shifted every chain of run S's netlist.
+scan-shift`` shifted every chain of run U's netlist.
 
 ``test_mode`` and ``scan_en`` are static pins. In shift mode ``test_mode`` and ``scan_en`` are 1, clk_scan runs
 at up to 25 MHz, every root mux passes clk_scan, every clock gate is open through its test enable and every
@@ -452,9 +454,9 @@ a 27.2 um pitch across the whole width, and a macro grid that drops the met5 str
 pins are the 10 um ends of the 63 met5 straps of each rail on the west and east edges, 252 pin shapes per rail
 (two shapes on each strap end). The chip must feed both edges on met5, and every strap end should be connected.
 
-Static IR drop on run S, at tt with the workload's activity and the supplies ideal at every pin shape, was
+Static IR drop on run U, at tt with the workload's activity and the supplies ideal at every pin shape, was
 0.21% (3.72 mV), against 3% per rail. That limit is the block's own share, because the chip's drop up to the
-block's pins adds to it. The power of the workload was 66.0 mW at tt, the SRAMs included.
+block's pins adds to it. The power of the workload was 65.8 mW at tt, the SRAMs included.
 
 Estimates
 ---------
@@ -515,19 +517,26 @@ short. ``make signoff`` builds both.
 The models cover func mode only. Shift-mode timing at the chip level uses the netlist, the extraction and
 ``txiq_shift.sdc``.
 
-``make views`` on run S with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are those
+``make views`` on run U with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are those
 of the Clocks table.
 
 Open items
 ----------
 
-At the time of writing, the pending list (``signoff/pending``) holds one item, with its figures and causes.
+At the time of writing, the pending list (``signoff/pending``) holds two items, with their figures and causes.
 Every check of the ``signoff`` command passes, and the block is not signed off: the specification's sign-off
-asks for the project's own scripts to pass as well, and ``make clock-skew`` fails at ss on this item.
+asks for the project's own scripts to pass as well, and ``make clock-skew`` fails in shift mode at ss.
 
-- ``skew-insertion``: insertion delay of clk_core (3.898 ns) and clk_tx (3.645 ns) at ss above 3.5 ns, at the
-  clock pins of ``u_ref_ram1``, skew of clk_tx at ss (0.605 ns against 0.6), and insertion and skew in shift
-  mode (4.981 and 0.849 ns), with sign-off's ss extraction.
+- ``skew-insertion``: insertion delay in shift mode at ss, 4.431 ns against 3.5 ns, with the kit-rule ss
+  extraction. The skew in shift mode (0.424 ns) and both limits in func mode at ss and ff are met. At the chip
+  level this concerns the scan clock only: the scan ports are timed against clk_scan's mean arrival, and shift
+  runs at 25 MHz.
+- ``stop-short-restart``: a clk_tx stop of 81 to 102 ns without edges whose restart begins with a pulse shorter
+  than one clk_core period can be taken for a lost clock after ``stop_ack_tx`` has fallen, and the root gate then
+  closes for about 21 clk_tx edges. The chip should restart clk_tx without a runt pulse, or hold ``stop_req_tx``
+  for more than 130 ns, until the clock monitor is changed.
 
-The insertion delay concerns the chip most, because it sets the mean arrival (Clocks) to which the chip's
-registers facing the clk_core and clk_tx ports are balanced.
+Changes from release 1.0 that concern the chip: the clock pins and all other pins are where they were, the views
+are rebuilt from run U, and the mean arrivals at ss of clk_core and clk_tx are 0.23 and 0.04 ns earlier (Clocks), so the chip's registers
+facing those ports must be balanced to the new values. The hold margin on the ``tx_in_data`` inputs at ff is small
+(+0.042 ns in func mode on ``tx_in_data[34]``).

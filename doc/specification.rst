@@ -378,15 +378,16 @@ arrivals within 0.12 ns of the slowest one. The tree below each mux is the funct
 
 The tree is balanced on placement estimates, and with extracted wires the macro branches and the delay chains
 land up to 0.4 ns late. A clock round on the routed database corrects this before the ECO round. It extracts the
-layout with the kit's slow-corner rules and times every clock sink at ss in both modes. While the latest sink of
-a domain is later than 3.25 ns in func mode, or 3.40 ns in shift mode, one hop on its path moves: a tree buffer
-that feeds only this branch is bypassed, or one load of a tree buffer (another buffer, a unit's clock gate, a
-root mux's clk_scan input or a macro clock pin) is taken onto the buffer's input net. The pin buffers, the root
-muxes, the root gates and the register clock pins never move. A move is taken only if every sink below it stays
-within 0.5 ns of the target, or no earlier than the domain's earliest sink. In shift mode the clk_scan trunk and
-the padding cells move first, so the functional latency is left as it is where that suffices. The touched nets
-are routed again and the round repeats, at most three times, until every domain lies within 3.35 ns (func) and
-3.45 ns (shift) with at most 0.55 ns of skew.
+layout with the kit's slow-corner rules and times every clock sink at ss in both modes. A domain moves only if
+its latest sink is later than 3.35 ns (func) or 3.45 ns (shift), or its skew exceeds 0.55 ns. While its latest
+sink is later than 3.25 ns (func) or 3.40 ns (shift), one hop on that sink's path moves: a tree buffer that feeds
+only this branch is bypassed, or one load of a tree buffer (another buffer, a unit's clock gate, a root mux's
+clk_scan input or a macro clock pin) is taken onto the buffer's input net. The pin buffers, the root muxes, the
+root gates and the register clock pins never move. A move is taken only if every sink below it stays no earlier
+than 0.5 ns before the domain's latest sink after the move, and no earlier than 0.5 ns before the target unless
+the domain's earliest sink is earlier still. In shift mode only the clk_scan trunk and the padding cells move,
+so the functional latency is left as it is. The touched nets are routed again and the round repeats, at most
+three times.
 
 The stage budget below holds at ss with extracted parasitics and the late derate. The total is the insertion
 delay target of 3.5 ns in both modes.

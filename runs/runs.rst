@@ -209,3 +209,23 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 0 antenna nets
      - 2,404 x 1,719
      - r10
+   * - T
+     - clock round on run S's routed database, ECO round, GDS, sign-off's timing and layout groups
+     - +0.124
+     - +2.743
+     - 0
+     - +0.004
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r11
+   * - U
+     - clean clone of 0dc7e6a to GDS, clock round, ECO round, sign-off
+     - +0.124
+     - +2.743
+     - 0
+     - +0.004
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r11

@@ -6,19 +6,22 @@ txiq,bench_image_rejection_chain1_centi_db,6001
 txiq,bench_load_end_ns,540507
 txiq,bench_load_start_ns,202507
 txiq,bench_stop_cycles,43679
-txiq,bench_stop_met_transfers,1
+txiq,bench_stop_met_transfers,13
+txiq,bench_stop_met_transfers_core,4
+txiq,bench_stop_met_transfers_orx,5
+txiq,bench_stop_met_transfers_tx,4
 txiq,bench_stop_transfers,5
 txiq,bench_update_cycles,52
-txiq,cell_area_um2,462556
+txiq,cell_area_um2,462183
 txiq,core_area_um2,4.1325e+06
 txiq,die_area_um2,4.20083e+06
 txiq,excepted_endpoints,873
 txiq,exceptions,35
-txiq,hold_slack_ns,0.059712
+txiq,hold_slack_ns,0.003656
 txiq,max_delays_ns,43.401
 txiq,period_ns,12.658
-txiq,power_mw,65.9973
-txiq,setup_slack_ns,0.123784
+txiq,power_mw,65.8287
+txiq,setup_slack_ns,0.124349
 txiq,synth_cells,49157
 txiq,timed_endpoints,21701
-txiq,wire_length_um,2.11142e+06
+txiq,wire_length_um,2.11021e+06
