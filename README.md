@@ -10,19 +10,19 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 ## Status
 
-Release 1.1 is the commit whose message begins "Release 1.1". It passes the `signoff` command and is not signed off: the specification defines
-sign-off as one `make signoff` with SIGNOFF PASS and the project's own scripts passing, and `make clock-skew`
-fails in shift mode at ss, where the insertion delay is 4.431 ns against 3.5 ns. In func mode every domain is now
-within the insertion and skew limits at ss and ff, and shift mode is within the skew limit, after a clock round on
-the routed database (runs/r11_clock_round.rst). `make signoff` on a clean clone of 0dc7e6a with an empty build
-folder and an empty HOME, with nothing seeded, built synthesis to GDS (run U) and gave SIGNOFF PASS with 30 checks
-passing, in both modes at ss, tt and ff, the record check against release 1.0's figures included. Its own
-scripts passed (scan shift of 4,797 registers, four-state, utilization 49.0%, idle power 2.9% at tt, VIEWS PASS,
-each failing case failing) but `clock-skew`, which fails in shift mode at ss, so it exited non-zero. `signoff run signoff/txiq.toml --record` on the
-same database gave SIGNOFF PASS with 29 checks and wrote `runs/signoff.csv`. The release commit keeps 0dc7e6a's
-RTL, testbench, constraints, flow and scripts unchanged and adds that record, the run records and the documents;
-`make signoff` was not run again on the release commit itself. `--release` was not run, because an own script
-fails. Figures through the SRAMs rest on their typical-only Liberty and are estimates.
+Release 1.1 is commit 792c15b. It passes the `signoff` command and is not signed off: the specification defines
+sign-off as one `make signoff` with SIGNOFF PASS and the project's own scripts passing, and `make clock-skew` fails
+in shift mode at ss, where the insertion delay is 4.431 ns against 3.5 ns. In func mode every domain is now within
+the insertion and skew limits at ss and ff, and shift mode is within the skew limit, after a clock round on the
+routed database (runs/r11_clock_round.rst). `make signoff` on a clean clone of 0dc7e6a with an empty build folder
+and an empty HOME, with nothing seeded, built synthesis to GDS (run U) and gave SIGNOFF PASS with 30 checks
+passing, in both modes at ss, tt and ff, the record check against release 1.0's figures included. Its own scripts
+passed (scan shift of 4,797 registers, four-state, utilization 49.0%, idle power 2.9% at tt, VIEWS PASS, each
+failing case failing) but `clock-skew`, which fails in shift mode at ss, so it exited non-zero. `signoff run
+signoff/txiq.toml --record` on the same database gave SIGNOFF PASS with 29 checks and wrote `runs/signoff.csv`. The
+release commit keeps 0dc7e6a's RTL, testbench, constraints, flow and scripts unchanged and adds that record, the
+run records and the documents; `make signoff` was not run again on the release commit itself. `--release` was not
+run, because an own script fails. Figures through the SRAMs rest on their typical-only Liberty and are estimates.
 
 Release 1.0 (2ceacf2, run S) passed the `signoff` command with the clock limits missed in both modes; it stays
 buildable from its commit.
