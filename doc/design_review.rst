@@ -212,7 +212,7 @@ Clock round review
 ------------------
 
 The clock round on the routed database (specification, "Clock distribution") was reviewed against the
-requirements and the clocking section alone, before its first run, with the stage figures of run S. The
+requirements and the clocking section alone, before its first routed run, with the stage figures of run S. The
 findings below held. The last column names what covers each one.
 
 .. list-table::

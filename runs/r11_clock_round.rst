@@ -32,7 +32,7 @@ distribution"). It extracts the layout with the kit's max rules and the kit's cu
 technology LEF leaves out, so that its arrivals agree with sign-off's ss extraction (run S: 3.858 against 3.898
 ns at clk_core, 3.644 against 3.645 ns at clk_tx). It then bypasses or moves up tree buffers on the paths of
 the latest sinks of each domain outside its bounds, predicts the result from the buffers' delays, routes the
-touched nets again and repeats. The review of the round before its first run is in the design review,
+touched nets again and repeats. The review of the round before its first routed run is in the design review,
 "Clock round review".
 
 Run T is the round on run S's routed database (``build/trial_s6``, a copy of run S's build folder), followed by
