@@ -190,7 +190,7 @@ signoff: final
 test: ci
 
 # every step runs, and the count comes from their exit codes
-CI_STEPS = model unit bench mutants flow-ci early
+CI_STEPS = model unit bench mutants flow-ci early eco-bench
 ci:
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
@@ -201,3 +201,4 @@ ci:
 include mk/gates.mk
 include mk/own.mk
 include mk/views.mk
+include mk/eco.mk
