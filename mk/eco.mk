@@ -48,11 +48,13 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco_layout.sha
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 
-# the ECO's whole sign-off, then the project's scan shift and four-state checks on its netlist; the clock tree is
-# frozen, so the clock-skew figures of the frozen design stand
+# the ECO's whole sign-off, the project's scan shift and four-state checks on its netlist, and its hand-off views
+# in build/eco/views; the clock tree is frozen, so the clock-skew figures of the frozen design stand
 signoff-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v
 	status=0; \
 	$(ECO_SIGNOFF) --out build/signoff/txiq_eco || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift four-state ODB=$(ECO_RESULTS)/6_final.odb GATES=$(ECO)/gates \
 		|| status=1; \
+	$(MAKE) --no-print-directory views ODB=$(ECO_RESULTS)/6_final.odb VIEWS_OUT=$(ECO)/views \
+		SPEF_DIR=build/signoff/txiq_eco/parasitics || status=1; \
 	exit $$status
