@@ -278,3 +278,54 @@ findings below held. The last column names what covers each one.
      - The touched nets are routed again in the incremental session, the gaps are filled, and the ECO round
        repairs antennas.
      - sign-off routing, antenna and drc
+
+Stop controller ECO review
+--------------------------
+
+The functional ECO of the stop controller (specification, "Functional ECO: stop controller") was checked against
+the requirements, the clock monitor section and the stop and restart sequence, by reasoning and with the bench.
+The last column names what covers each finding; EC-5 is not covered by any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Mitigation
+     - Evidence
+   * - EC-1
+     - A stop shorter than the monitor's detection time, restarted with a short first pulse, is declared lost
+       after ``stop_ack`` fell, and the lost clock closes the gate of a running clk_tx: output samples are lost.
+     - high
+     - A held request reloads the settle count, so the acknowledge falls 16 clean edges after the request's fall.
+     - bench ``stop_restart`` with ``+seed=23`` in the ECO's sign-off; seeds 1 to 200 at RTL (runs/r12_eco.rst)
+   * - EC-2
+     - Reloading the count on the synchronized request alone would close the gate before the domain's safe
+       point, in the middle of a coefficient copy.
+     - high
+     - The reload needs the stopped flag as well, which rises only at the safe point.
+     - bench ``stop_restart``: the RTL with the reload on the request alone failed it with seeds 3 and 23
+       (clk_core never acknowledged, runs/r12_eco.rst)
+   * - EC-3
+     - The acknowledge now falls at the 19th edge after the request's fall, and checks or an integrator that
+       wait for the third edge break.
+     - medium
+     - The interface chapter and the integration manual give the new edge; the bench's two placed checks moved
+       to it (``eco/monitor_bench.patch``).
+     - bench ``reset_offsets`` and ``config_offsets`` in the ECO's sign-off
+   * - EC-4
+     - Five new loads on the stopped flag's net, which also runs to the ``stop_ack`` port and the scan chain,
+       raise its slew after rerouting.
+     - medium
+     - One buf_1 beside the flip-flop feeds the new cells.
+     - sign-off electrical of the ECO
+   * - EC-5
+     - clk_ring declares clk_core lost 0.8 to 1.1 us after its last edge, so a clk_core stop of about 0.5 to
+       0.8 us can still be declared lost after the acknowledge fell, and the gate closes for at least 18 edges
+       while clk_core runs.
+     - low
+     - None. clk_core has no output that runs on every edge and its handshakes wait, so it delays the domain's
+       work.
+     - not covered: no stop was aimed at that window

@@ -6,8 +6,16 @@ Integration
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
 met5, so the block is an obstruction on every layer up to met5. Release 1.1 passes the ``signoff``
 command and is not signed off: the clock insertion delay limit is missed in shift mode at ss (Open items). The
-figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as run M's. The floorplan fixes
-the pins, so their positions are the same in every run from M to U.
+figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as run M's; ``make signoff``
+on a clean clone of the release commit (run V, runs/r12_eco.rst) gave the same sign-off figures. The floorplan
+fixes the pins, so their positions are the same in every run from M to V.
+
+The functional ECO of the stop controller (specification, "Functional ECO: stop controller") is built by ``make
+signoff-eco`` on the release's database. For the chip it changes only the timing of ``stop_ack`` after a stop
+(Stop and restart, below): ``stop_ack`` falls at the 19th edge after ``stop_req`` falls instead of the third. Its
+pins, outline, clock tree and placed cells are those of the release, which its sign-off's [frozen] check
+confirms, so the LEF abstract and the pin positions stand. Its GDS, netlists, Liberty models and SPEF are written
+into ``build/eco/views`` and replace the release's, because the netlist gains 18 cells.
 
 Outline and pins
 ----------------
@@ -195,7 +203,9 @@ domain and must be synchronized by the chip's stop sequencer. The clock may be s
      - clk_tx, clk_orx: at the 21st or 22nd edge of the restarted clock, and a waiting coefficient set
        reaches the lanes at the next edge. clk_core: 36 to 58 edges (0.46 to 0.73 us) after the restart.
    * - ``stop_ack`` falls after a shorter stop, or when ``stop_req`` is lowered later
-     - at the third edge after ``stop_req`` falls, and a waiting coefficient set is copied at the fourth
+     - frozen design: at the third edge after ``stop_req`` falls, and a waiting coefficient set is copied at the
+       fourth. With the functional ECO of the stop controller: at the 19th edge, and the set is copied at the
+       20th.
    * - ``stop_req`` raised while the domain is in reset
      - no acknowledge until the reset ends and the domain reaches its safe point
 
@@ -214,7 +224,8 @@ them restarted with a 0.4 ns first pulse, within 50,000 clk_core cycles and with
 transfers. Twelve more stops are aimed at the four phases of a coefficient transfer (request rising, request
 held, acknowledge, release) in each domain. It passed at RTL and on both netlists of run U, with 43,679 clk_core
 cycles for the 60 random stops, 5 transfers, 13 stops that met a transfer (clk_core 4, clk_tx 4, clk_orx 5) and no
-mismatch against the model. With seed 23 it fails at RTL (Open items). Every clock in the testbench stops in its low phase. A clock stopped high was not
+mismatch against the model. With seed 23 it fails on the frozen RTL (Open items); the functional ECO of the stop
+controller (specification, "Functional ECO: stop controller") mends that, and its bench runs seed 23. Every clock in the testbench stops in its low phase. A clock stopped high was not
 simulated, so the chip should stop each clock low. The run ``lost_clock`` stops each clock without a request.
 
 Resets

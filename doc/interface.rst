@@ -503,4 +503,6 @@ A requested stop that lasts longer than the monitor's detection time is detected
 in the sender's shadow reaches the lanes at the next edge, the 22nd or 23rd. For clk_core ``stop_ack`` falls 36
 to 58 edges (0.46 to 0.73 us) after the restart. After a shorter stop, or when ``stop_req`` is lowered later,
 ``stop_ack`` falls at the third edge after ``stop_req`` falls, and a waiting coefficient set is copied at the
-fourth.
+fourth. With the functional ECO of the stop controller (specification, "Functional ECO: stop controller") it
+falls at the 19th edge after ``stop_req`` falls, and the set is copied at the 20th, so that a monitor that
+declares a short stop lost just after the restart finds the acknowledge still high.

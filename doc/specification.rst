@@ -735,3 +735,45 @@ RTL freeze
 The RTL is frozen at commit 1fa0a41, the last change that a sign-off report called for (the estimator's list of
 M words held as a packed array, for the register-name comparison with the netlist). A later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, and names it in its commit message.
+
+Functional ECO: stop controller
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench's ``stop_restart`` run fails on the frozen RTL with ``+seed=23``: of the seeds 1 to 200, 23, 31,
+77, 166 and 186 fail, all with output samples lost on clk_tx, and every seed passes with the ECO (runs/r12_eco.rst). A clk_tx stop of about 64 ns, shorter than the monitor's detection time, is restarted with a
+0.4 ns first pulse. That pulse and the next edge toggle the monitor flip-flop twice within one clk_core cycle, so
+clk_core sees no change for eight of its cycles and declares clk_tx lost just after the restart. By then
+``stop_req_tx`` is low and ``stop_ack_tx`` has fallen at the third edge, so the lost clock closes the root gate
+of a running domain for about 21 edges, and ``tx_out_valid`` drops.
+
+The fix is a change of the stop controller, made as a functional ECO on the frozen design:
+
+- RTL (``eco/monitor_rtl.patch``): while the domain is stopped and its synchronized request is high, the settle
+  count is loaded with 16, as it is while the clock is lost. The acknowledge therefore falls only after 16 clean
+  edges that follow the request's fall, which is after any lost indication that the stop could still cause.
+  This holds for clk_core, clk_tx and clk_orx alike, since they share the controller.
+- Interface: after a stop shorter than the monitor's detection time, or when ``stop_req`` is lowered later,
+  ``stop_ack`` falls at the 19th edge after ``stop_req`` falls (the third before), and a waiting coefficient
+  set is copied at the 20th. After a longer stop the timing is the frozen design's.
+- Bench (``eco/monitor_bench.patch``): the two checks that placed resets against the acknowledge's fall at the
+  third edge place them at the 19th. The ECO's bench runs ``stop_restart`` with ``+seed=23`` in place of
+  ``+seed=3``.
+- Layout (``eco/monitor.tcl``): on the frozen routed database, one new cell stands before the D input of each
+  settle-count flip-flop, an a21o for bit 4 and an a21boi for bits 0 to 3, whose inputs are the stopped flag,
+  the synchronized request and the frozen logic's next state. The stopped flag reaches them through a new buf_1
+  beside its flip-flop, because that flip-flop's net also runs to the ``stop_ack`` port and the scan chain. That
+  is 18 cells in the three islands. They are legalized beside their flip-flops with every other cell locked,
+  only the nets whose pins changed are routed again, and antennas are repaired in a session of their own.
+- Sign-off (``signoff/txiq_eco.toml``): the same limits and shared settings as the frozen design, the patched RTL
+  and bench, the patched RTL synthesized for the equivalence check, and a [frozen] table against the frozen
+  ``6_final.odb`` that keeps ports, pins, outline, clock tree and placement. Its targets: at most 23 cells added
+  (18 and at most five antenna diodes), none removed and none moved. ``make signoff-eco`` runs it, then the scan
+  shift and four-state checks on the ECO's netlist. The clock tree is frozen, so the clock-skew figures of the
+  frozen design stand.
+
+A weakness that the change leaves, found by reasoning and not simulated: clk_ring declares clk_core lost 0.8 to
+1.1 us after its last edge, and clk_core's monitor toggle changes only every 16 edges. A clk_core stop of about
+0.5 to 0.8 us can therefore still be declared lost after its acknowledge fell at the 19th edge, and clk_core's
+root gate then closes for at least 18 edges while the domain runs. clk_core has no output that runs on every
+edge, and its handshakes wait, so the pause delays the domain's work; no stop in the bench was aimed at that
+window.

@@ -229,3 +229,23 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 0 antenna nets
      - 2,404 x 1,719
      - r11
+   * - V
+     - clean clone of 792c15b (release 1.1) to GDS, clock round, ECO round, sign-off, own scripts, views
+     - +0.124
+     - +2.743
+     - 0
+     - +0.004
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r12
+   * - W
+     - functional ECO of the stop controller on run V's database, its sign-off, own scripts, views
+     - +0.124
+     - +2.743
+     - 0
+     - +0.004
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r12

@@ -25,3 +25,29 @@ txiq,setup_slack_ns,0.124349
 txiq,synth_cells,49157
 txiq,timed_endpoints,21701
 txiq,wire_length_um,2.11021e+06
+txiq_eco,bench_idle_end_ns,294500
+txiq_eco,bench_idle_start_ns,215201
+txiq_eco,bench_image_rejection_chain0_centi_db,5698
+txiq_eco,bench_image_rejection_chain1_centi_db,6001
+txiq_eco,bench_load_end_ns,540507
+txiq_eco,bench_load_start_ns,202507
+txiq_eco,bench_stop_cycles,46361
+txiq_eco,bench_stop_met_transfers,14
+txiq_eco,bench_stop_met_transfers_core,4
+txiq_eco,bench_stop_met_transfers_orx,4
+txiq_eco,bench_stop_met_transfers_tx,6
+txiq_eco,bench_stop_transfers,5
+txiq_eco,bench_update_cycles,52
+txiq_eco,cell_area_um2,462310
+txiq_eco,core_area_um2,4.1325e+06
+txiq_eco,die_area_um2,4.20083e+06
+txiq_eco,excepted_endpoints,873
+txiq_eco,exceptions,35
+txiq_eco,hold_slack_ns,0.003571
+txiq_eco,max_delays_ns,43.401
+txiq_eco,period_ns,12.658
+txiq_eco,power_mw,65.8304
+txiq_eco,setup_slack_ns,0.124349
+txiq_eco,synth_cells,49159
+txiq_eco,timed_endpoints,21701
+txiq_eco,wire_length_um,2.11077e+06

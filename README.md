@@ -12,17 +12,31 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 Release 1.1 is commit 792c15b. It passes the `signoff` command and is not signed off: the specification defines
 sign-off as one `make signoff` with SIGNOFF PASS and the project's own scripts passing, and `make clock-skew` fails
-in shift mode at ss, where the insertion delay is 4.431 ns against 3.5 ns. In func mode every domain is now within
+in shift mode at ss, where the insertion delay is 4.431 ns against 3.5 ns. In func mode every domain is within
 the insertion and skew limits at ss and ff, and shift mode is within the skew limit, after a clock round on the
-routed database (runs/r11_clock_round.rst). `make signoff` on a clean clone of 0dc7e6a with an empty build folder
-and an empty HOME, with nothing seeded, built synthesis to GDS (run U) and gave SIGNOFF PASS with 30 checks
-passing, in both modes at ss, tt and ff, the record check against release 1.0's figures included. Its own scripts
-passed (scan shift of 4,797 registers, four-state, utilization 49.0%, idle power 2.9% at tt, VIEWS PASS, each
-failing case failing) but `clock-skew`, which fails in shift mode at ss, so it exited non-zero. `signoff run
-signoff/txiq.toml --record` on the same database gave SIGNOFF PASS with 29 checks and wrote `runs/signoff.csv`. The
-release commit keeps 0dc7e6a's RTL, testbench, constraints, flow and scripts unchanged and adds that record, the
-run records and the documents; `make signoff` was not run again on the release commit itself. `--release` was not
-run, because an own script fails. Figures through the SRAMs rest on their typical-only Liberty and are estimates.
+routed database (runs/r11_clock_round.rst). `make signoff` on a clean clone of 792c15b itself, with an empty build
+folder and an empty HOME and nothing seeded (run V, runs/r12_eco.rst), built synthesis to GDS and gave SIGNOFF PASS
+with 30 checks passing, in both modes at ss, tt and ff, the record check against `runs/signoff.csv` included,
+with every sign-off figure equal to run U's to the last digit. Its own scripts passed (scan shift of 4,797
+registers, four-state, utilization 49.0%, idle power 2.9% at tt, VIEWS PASS, each failing case failing) but
+`clock-skew`, which fails in shift mode at ss with run U's figures, so it exited non-zero. `--release` was not run,
+because an own script fails. The figures below are run U's (0dc7e6a, whose design files 792c15b keeps); run V
+reproduced them. Figures through the SRAMs rest on their typical-only Liberty and are estimates.
+
+The functional ECO of the stop controller (specification, "Functional ECO: stop controller"; `make signoff-eco`)
+mends a fault that the bench found on the frozen RTL: a clk_tx stop shorter than the monitor's detection time and
+restarted with a short pulse was declared lost after `stop_ack_tx` fell, which closed a running domain's gate
+(`stop_restart` seeds 23, 31, 77, 166 and 186 of 1 to 200 fail on the frozen RTL, none with the ECO). A held stop
+request now reloads the settle count, so `stop_ack` falls at the 19th edge after `stop_req` falls (the third
+before). The RTL and bench changes are patches in `eco/`, the layout change is a script on the frozen
+`6_final.odb` (15 logic cells and 3 buffers), and `signoff/txiq_eco.toml` signs it off with the same limits and a
+[frozen] table. `make signoff-eco` on run V's build (run W, runs/r12_eco.rst) gave SIGNOFF PASS with 31 checks:
+[frozen] found no change of ports, pins, outline, clock tree or placed cells, 18 cells were added (target at most
+23), equivalence held against the patched RTL's synthesis, and the bench with `stop_restart +seed=23` passed at RTL
+and on both netlists. Scan shift, four-state and the ECO's views (`build/eco/views`, VIEWS PASS, LEF equal to the
+release's) passed, and `make signoff-eco` exited 0. Its timing is the release's (setup +0.124 ns at ss, hold
++0.0036 ns in shift mode at ff). The clock tree is frozen, so the release's shift-mode insertion delay carries
+over and the block with the ECO is not signed off either.
 
 Release 1.0 (2ceacf2, run S) passed the `signoff` command with the clock limits missed in both modes; it stays
 buildable from its commit.
@@ -59,7 +73,7 @@ Exit criteria for the hand-off:
 | Criterion | Figure | Run, commit |
 |---|---|---|
 | Recovery, removal and clock-gating checks clean at ss and ff on the final database with its extraction | recovery +6.092 ns (ss), +10.02 ns (ff); removal +0.303 ns (ss), +0.097 ns (ff); clock-gating setup and hold met at both corners in both modes, worst hold +3.83 ns at ss and +1.31 ns at ff (GATE pins of the root gates) | run U, signoff slack; `scripts/worst_paths.tcl` |
-| Stop and restart, 20 random stops of each of clk_core, clk_tx and clk_orx within 50,000 core cycles, no mismatch, at RTL and on the final netlist, and stops aimed at each phase of a coefficient transfer | pass at RTL and on run U's netlists (committed seed 3): 43,679 core cycles in the random part, 5 transfers; 13 stops met a transfer (clk_core 4, clk_tx 4, clk_orx 5), of which 12 aimed and 1 random; resets at every cycle offset of a coefficient and a configuration transfer pass. Seed 23 fails at RTL (open, `stop-short-restart`) | run U, signoff bench and gatesim |
+| Stop and restart, 20 random stops of each of clk_core, clk_tx and clk_orx within 50,000 core cycles, no mismatch, at RTL and on the final netlist, and stops aimed at each phase of a coefficient transfer | pass at RTL and on run U's netlists (committed seed 3): 43,679 core cycles in the random part, 5 transfers; 13 stops met a transfer (clk_core 4, clk_tx 4, clk_orx 5), of which 12 aimed and 1 random; resets at every cycle offset of a coefficient and a configuration transfer pass. Seed 23 fails on the frozen RTL (`stop-short-restart`); with the functional ECO it passes (46,361 core cycles, 14 stops met a transfer: clk_core 4, clk_tx 6, clk_orx 4), as do seeds 1 to 200 | run U, signoff bench and gatesim |
 | Idle-power ratio from the workload and idle runs on the final netlist with its parasitics | 2.9% at tt | run U, `make idle-power` |
 | Every crossing exception with its clocks, bound and reason | one table in the specification, "Crossing exceptions" (31 exceptions in 17 rows), with the constraints' comments matched to it | commit 556c95d |
 
@@ -71,7 +85,8 @@ buffers at the pins, shift-mode hold in the flow's own repair, the slew repair a
 clock round on the routed database and an ECO stage that the final stage reads; every sign-off check, slew at ss
 and clock-pin slew at tt among them; insertion delay and skew in func mode at ss and ff, and skew in shift mode;
 the hand-off views (`make views`) and the integration manual; the idle-power ratio on the definition of the
-specification; the planned size, corrected to the synthesized count.
+specification; the planned size, corrected to the synthesized count; the functional ECO of the stop controller
+with its own sign-off configuration.
 
 Open (`signoff/pending`):
 - `skew-insertion`: shift-mode insertion delay at ss, 4.431 ns against 3.5 ns (skew 0.424 ns, within 0.6),
@@ -82,14 +97,18 @@ Open (`signoff/pending`):
   roots, island trim and larger clusters (runs/r04_clock_trees.rst), the redesign of runs N and O
   (runs/r09_clock_redesign.rst), clock buffers at the SRAM clock pins (runs/r10_clean_checkout.rst) and the
   clock round (runs/r11_clock_round.rst).
-- `stop-short-restart`: the bench's `stop_restart` run fails at RTL with `+seed=23` (the committed seed 3 passes).
-  A clk_tx stop of about 64 ns whose restart begins with a 0.4 ns pulse puts two clk_tx edges inside one clk_core
-  cycle, the clk_core monitor sees no toggle for eight cycles and declares clk_tx lost after `stop_ack_tx` has
-  fallen, and the root gate closes for about 21 clk_tx edges, so output samples are lost. The fix is an RTL change
-  of the clock monitor, a functional ECO after freeze, and is not made.
+- `stop-short-restart`, frozen design only: the bench's `stop_restart` run fails on the frozen RTL with
+  `+seed=23` (seeds 23, 31, 77, 166 and 186 of 1 to 200; the committed seed 3 passes). A clk_tx stop of about
+  64 ns whose restart begins with a 0.4 ns pulse puts two clk_tx edges inside one clk_core cycle, the clk_core
+  monitor sees no toggle for eight cycles and declares clk_tx lost after `stop_ack_tx` has fallen, and the root
+  gate closes for about 21 clk_tx edges, so output samples are lost. The functional ECO of the stop controller
+  mends it (above); by the ECO rule the frozen RTL keeps the fault.
 - Weakness: hold at ff on the input path from `tx_in_data[34]` to `u_lane1/history_q[10]` stands at +0.0037 ns in
   shift mode and +0.042 ns in func mode (run U), because the clock round made the mean arrival of clk_tx, to which
   the port delays refer, earlier than that register's clock. It meets the limit with little margin.
+- Weakness of the ECO, found by reasoning and not simulated: clk_ring declares clk_core lost 0.8 to 1.1 us after
+  its last edge, so a clk_core stop of about 0.5 to 0.8 us can still be declared lost after its acknowledge fell,
+  and clk_core's gate then closes for at least 18 edges while the domain runs (design review EC-5).
 
 ## Layout of the repository
 
@@ -104,6 +123,7 @@ Open (`signoff/pending`):
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, skew, utilization, idle power |
 | `signoff/` | sign-off configuration, crossings, locked limits and the pending list |
 | `doc/` | specification, interface, estimator chapter, design review, integration manual |
+| `eco/` | the functional ECO of the stop controller: RTL and bench patches, its layout script, its design description |
 | `runs/` | table of runs, a record of each run that decided something, and the sign-off record `signoff.csv` |
 
 ## Tools
@@ -128,7 +148,11 @@ for each corner, the SDC of each mode and the scan chain list, and checks their 
 `make signoff` rebuilds what is missing, runs the whole sign-off, the project's own checks (`scan-shift`,
 `four-state`, `clock-skew`, `utilization`, `idle-power`, each with its failing case; `clock-skew` reads the
 final database extracted with the kit's rules for each corner) and then `make views`.
-`doc/integration.rst` is the integration manual.
+`make signoff-eco` builds the functional ECO on the frozen final database: the patched copy of the RTL and bench
+(`build/eco/src`, from `eco/*.patch`), the patched RTL synthesized for the equivalence check, the layout script
+`eco/monitor.tcl` with its antenna repair, final report and GDS (`build/flow/results/sky130hd/txiq/eco/`), then
+`signoff run signoff/txiq_eco.toml`, the scan shift and four-state checks on the ECO's netlist and its hand-off
+views in `build/eco/views`. `doc/integration.rst` is the integration manual.
 
 The test command, which `.ci/run` calls, is:
 
@@ -136,6 +160,8 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --only lock,design,bench,coverage`,
 sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed
-database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
-steps that passed. A clean clone of 0dc7e6a with an empty HOME ran `.ci/run` in 22 minutes, beside run U on the
-same machine: "ci: 6 of 6 steps passed". The release commit changes only documents, run records and the pending list.
+database, the floorplan and scan check with its failing case, and `signoff run signoff/txiq_eco.toml --only
+lock,design,bench` on the ECO's patched RTL and bench. Every step runs, and the last line counts the steps that
+passed. A clean clone of d04aeb6 with an empty HOME ran `.ci/run` in 25 minutes, beside the ECO's sign-off on
+the same machine: "ci: 7 of 7 steps passed". The commits after it change only documents, run records, the pending
+list and `runs/signoff.csv`, which CI does not read.
