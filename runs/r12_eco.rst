@@ -113,11 +113,16 @@ passed their check (VIEWS PASS) with a LEF abstract equal to run V's and the mea
 [frozen] check confirms, so ``make clock-skew`` was not run on the ECO's database and the release's shift-mode
 insertion delay of 4.431 ns at ss stands for it.
 
+The frozen design's configuration now takes its shared settings from ``signoff/txiq_common.toml``, which the
+ECO's configuration includes too. ``signoff run signoff/txiq.toml`` in that form, on run V's database from the
+checkout of 93ae525, gave SIGNOFF PASS with 30 checks, the record included, as run V did.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of d04aeb6 with an empty HOME, beside run W: "ci: 7 of 7 steps passed" in 25
-minutes, the ECO's bench (``signoff run signoff/txiq_eco.toml --only lock,design,bench``) included.
+minutes, the ECO's bench (``signoff run signoff/txiq_eco.toml --only lock,design,bench``) included. On a clean clone
+of 93ae525, beside the sign-off run above: "ci: 7 of 7 steps passed" in 30 minutes.
 
 Not checked
 -----------

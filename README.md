@@ -162,6 +162,6 @@ It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --onl
 sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check with its failing case, and `signoff run signoff/txiq_eco.toml --only
 lock,design,bench` on the ECO's patched RTL and bench. Every step runs, and the last line counts the steps that
-passed. A clean clone of d04aeb6 with an empty HOME ran `.ci/run` in 25 minutes, beside the ECO's sign-off on
-the same machine: "ci: 7 of 7 steps passed". The commits after it change only documents, run records, the pending
-list and `runs/signoff.csv`, which CI does not read.
+passed. A clean clone of 93ae525 with an empty HOME ran `.ci/run` in 30 minutes, beside a sign-off run on the
+same machine: "ci: 7 of 7 steps passed" (d04aeb6 too, in 25 minutes). The commits after it change only the run
+record and the README.
