@@ -73,7 +73,7 @@ Exit criteria for the hand-off:
 | Criterion | Figure | Run, commit |
 |---|---|---|
 | Recovery, removal and clock-gating checks clean at ss and ff on the final database with its extraction | recovery +6.092 ns (ss), +10.02 ns (ff); removal +0.303 ns (ss), +0.097 ns (ff); clock-gating setup and hold met at both corners in both modes, worst hold +3.83 ns at ss and +1.31 ns at ff (GATE pins of the root gates) | run U, signoff slack; `scripts/worst_paths.tcl` |
-| Stop and restart, 20 random stops of each of clk_core, clk_tx and clk_orx within 50,000 core cycles, no mismatch, at RTL and on the final netlist, and stops aimed at each phase of a coefficient transfer | pass at RTL and on run U's netlists (committed seed 3): 43,679 core cycles in the random part, 5 transfers; 13 stops met a transfer (clk_core 4, clk_tx 4, clk_orx 5), of which 12 aimed and 1 random; resets at every cycle offset of a coefficient and a configuration transfer pass. Seed 23 fails on the frozen RTL (`stop-short-restart`); with the functional ECO it passes (46,361 core cycles, 14 stops met a transfer: clk_core 4, clk_tx 6, clk_orx 4), as do seeds 1 to 200 | run U, signoff bench and gatesim |
+| Stop and restart, 20 random stops of each of clk_core, clk_tx and clk_orx within 50,000 core cycles, no mismatch, at RTL and on the final netlist, and stops aimed at each phase of a coefficient transfer | pass at RTL and on run U's netlists (committed seed 3): 43,679 core cycles in the random part, 5 transfers; 13 stops met a transfer (clk_core 4, clk_tx 4, clk_orx 5), of which 12 aimed and 1 random; resets at every cycle offset of a coefficient and a configuration transfer pass. Seed 23 fails on the frozen RTL (`stop-short-restart`); with the functional ECO it passes at RTL and on both netlists (46,361 core cycles, 14 stops met a transfer: clk_core 4, clk_tx 6, clk_orx 4), and seeds 1 to 200 pass at RTL | run U, signoff bench and gatesim; ECO: run W and runs/r12_eco.rst |
 | Idle-power ratio from the workload and idle runs on the final netlist with its parasitics | 2.9% at tt | run U, `make idle-power` |
 | Every crossing exception with its clocks, bound and reason | one table in the specification, "Crossing exceptions" (31 exceptions in 17 rows), with the constraints' comments matched to it | commit 556c95d |
 
@@ -96,7 +96,9 @@ Open (`signoff/pending`):
   net on met2 (0.612 ns of wire), and the round now leaves the trunk in place. Attempts: stock tree, designed
   roots, island trim and larger clusters (runs/r04_clock_trees.rst), the redesign of runs N and O
   (runs/r09_clock_redesign.rst), clock buffers at the SRAM clock pins (runs/r10_clean_checkout.rst) and the
-  clock round (runs/r11_clock_round.rst).
+  clock round (runs/r11_clock_round.rst). The stage budget of run V (runs/r12_eco.rst) leaves 1.01 ns from the
+  clk_scan pin to the mux outputs, of which the port, the pin buffer and the mux take 0.93 ns without wire, so no
+  placement of the pin and the muxes fits while the muxes stand at the centres of their domains.
 - `stop-short-restart`, frozen design only: the bench's `stop_restart` run fails on the frozen RTL with
   `+seed=23` (seeds 23, 31, 77, 166 and 186 of 1 to 200; the committed seed 3 passes). A clk_tx stop of about
   64 ns whose restart begins with a 0.4 ns pulse puts two clk_tx edges inside one clk_core cycle, the clk_core
