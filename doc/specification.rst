@@ -757,7 +757,8 @@ The fix is a change of the stop controller, made as a functional ECO on the froz
   set is copied at the 20th. After a longer stop the timing is the frozen design's.
 - Bench (``eco/monitor_bench.patch``): the two checks that placed resets against the acknowledge's fall at the
   third edge place them at the 19th. The ECO's bench runs ``stop_restart`` with ``+seed=23`` in place of
-  ``+seed=3``.
+  ``+seed=3``, followed by 30 clk_core stops of 400 to 900 ns (``+core_window``) that aim at clk_ring's
+  detection time.
 - Layout (``eco/monitor.tcl``): on the frozen routed database, one new cell stands before the D input of each
   settle-count flip-flop, an a21o for bit 4 and an a21boi for bits 0 to 3, whose inputs are the stopped flag,
   the synchronized request and the frozen logic's next state. The stopped flag reaches them through a new buf_1
@@ -771,9 +772,9 @@ The fix is a change of the stop controller, made as a functional ECO on the froz
   shift and four-state checks on the ECO's netlist. The clock tree is frozen, so the clock-skew figures of the
   frozen design stand.
 
-A weakness that the change leaves, found by reasoning and not simulated: clk_ring declares clk_core lost 0.8 to
-1.1 us after its last edge, and clk_core's monitor toggle changes only every 16 edges. A clk_core stop of about
-0.5 to 0.8 us can therefore still be declared lost after its acknowledge fell at the 19th edge, and clk_core's
-root gate then closes for at least 18 edges while the domain runs. clk_core has no output that runs on every
-edge, and its handshakes wait, so the pause delays the domain's work; no stop in the bench was aimed at that
-window.
+A weakness that the change leaves: clk_ring declares clk_core lost 0.8 to 1.1 us after its last edge, and
+clk_core's monitor toggle changes only every 16 edges. A clk_core stop of about 0.61 to 0.84 us can therefore
+still be declared lost after its acknowledge fell at the 19th edge, and clk_core's root gate then closes for 26
+to 35 edges while the domain runs. clk_core has no output that runs on every edge, and its handshakes wait, so
+the pause delays the domain's work. The ECO's bench aims stops at that window and checks that no update is lost
+(runs/r13_clock_entry.rst).

@@ -1,5 +1,6 @@
 """Writes the design description of the functional ECO: the frozen design's, with the RTL and the bench taken
-from the patched copy and the stop and restart run at the seed that failed on the frozen RTL.
+from the patched copy, and the stop and restart run at the seed that failed on the frozen RTL, followed by clk_core
+stops around clk_ring's detection time (+core_window).
 
 usage: python3 eco/design.py design.json SRC OUT
 """
@@ -27,7 +28,7 @@ plusargs = design["bench"]["plusargs"]
 frozen = "+test=stop_restart +seed=3"
 if frozen not in plusargs:
     raise SystemExit(f"eco design: no '{frozen}' run in {source}")
-plusargs[plusargs.index(frozen)] = "+test=stop_restart +seed=23"
+plusargs[plusargs.index(frozen)] = "+test=stop_restart +seed=23 +core_window"
 with open(out, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
