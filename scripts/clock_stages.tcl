@@ -1,7 +1,8 @@
 # Delay of each stage of the clock distribution, for the latest register clock pin of each clock and for the
 # latest macro clock pin, at one corner and mode: pin, cell and wire delays from the port to the sink, with the
 # distance between the stage's driver and its load. The figures are the late rising arrivals with the
-# constraints' derates, as in scripts/clock_skew.tcl. It reports only; it decides nothing.
+# constraints' derates, as in scripts/clock_skew.tcl. It reports only; it decides nothing. TXIQ_SPEF names
+# extracted parasitics, or is global_route for a fresh global route, or is empty for the placement estimate.
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set mode $::env(TXIQ_MODE)
 set corner $::env(TXIQ_CORNER)
@@ -14,7 +15,23 @@ read_db $::env(TXIQ_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {$::env(TXIQ_SPEF) ne ""} {
+if {$::env(TXIQ_SPEF) eq "global_route"} {
+  # a fresh global route with the flow's layers and adjustments, after the database's own wires are taken off
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal met1-met4
+  set_routing_layers -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.35
+  set_global_routing_layer_adjustment met4 0.1
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
+} elseif {$::env(TXIQ_SPEF) ne ""} {
   read_spef $::env(TXIQ_SPEF)
   set parasitics "extracted, [file tail $::env(TXIQ_SPEF)]"
 } else {
