@@ -4,7 +4,7 @@ Integration
 ``txiq`` is delivered as one flat hard block in sky130hd, 2,413.16 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. Release 1.1 passes the ``signoff``
+met5, so the block is an obstruction on every layer up to met5. Release 1.2 passes the ``signoff``
 command and is not signed off: the clock insertion delay limit is missed in shift mode at ss (Open items). The
 figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as run M's; ``make signoff``
 on a clean clone of the release commit (run V, runs/r12_eco.rst) gave the same sign-off figures. The floorplan
@@ -16,6 +16,13 @@ signoff-eco`` on the release's database. For the chip it changes only the timing
 pins, outline, clock tree and placed cells are those of the release, which its sign-off's [frozen] check
 confirms, so the LEF abstract and the pin positions stand. Its GDS, netlists, Liberty models and SPEF are written
 into ``build/eco/views`` and replace the release's, because the netlist gains 18 cells.
+
+Release 1.2 changes nothing for the chip against release 1.1: the frozen design's files are the same, so the
+outline, pin positions, clock pins, mean clock arrivals, views and stop sequence stand. A shared clock entry,
+which would have moved clk_tx and clk_orx to the north edge beside clk_core and clk_scan, was budgeted and not
+built (runs/r13_clock_entry.rst). The ECO's bench gained stops of clk_core aimed at clk_ring's detection time.
+After such a stop, clk_core's root gate can close for 26 to 35 edges after ``stop_ack_core`` fell, which delays
+the domain's work and loses nothing.
 
 Outline and pins
 ----------------

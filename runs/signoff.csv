@@ -25,6 +25,10 @@ txiq,setup_slack_ns,0.124349
 txiq,synth_cells,49157
 txiq,timed_endpoints,21701
 txiq,wire_length_um,2.11021e+06
+txiq_eco,bench_core_stop_cycles,44263
+txiq_eco,bench_core_stop_met_transfers,0
+txiq_eco,bench_core_stop_transfers,26
+txiq_eco,bench_core_stop_window,7
 txiq_eco,bench_idle_end_ns,294500
 txiq_eco,bench_idle_start_ns,215201
 txiq_eco,bench_image_rejection_chain0_centi_db,5698

@@ -10,18 +10,17 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 ## Status
 
-Release 1.1 is commit 792c15b. It passes the `signoff` command and is not signed off: the specification defines
-sign-off as one `make signoff` with SIGNOFF PASS and the project's own scripts passing, and `make clock-skew` fails
-in shift mode at ss, where the insertion delay is 4.431 ns against 3.5 ns. In func mode every domain is within
-the insertion and skew limits at ss and ff, and shift mode is within the skew limit, after a clock round on the
-routed database (runs/r11_clock_round.rst). `make signoff` on a clean clone of 792c15b itself, with an empty build
-folder and an empty HOME and nothing seeded (run V, runs/r12_eco.rst), built synthesis to GDS and gave SIGNOFF PASS
-with 30 checks passing, in both modes at ss, tt and ff, the record check against `runs/signoff.csv` included,
-with every sign-off figure equal to run U's to the last digit. Its own scripts passed (scan shift of 4,797
-registers, four-state, utilization 49.0%, idle power 2.9% at tt, VIEWS PASS, each failing case failing) but
-`clock-skew`, which fails in shift mode at ss with run U's figures, so it exited non-zero. `--release` was not run,
-because an own script fails. The figures below are run U's (0dc7e6a, whose design files 792c15b keeps); run V
-reproduced them. Figures through the SRAMs rest on their typical-only Liberty and are estimates.
+Release 1.2 is the commit whose message begins "Release 1.2". It keeps every file of the frozen design of release
+1.1 (792c15b), so the block, its views and its pins are unchanged for the chip, and it adds to the functional ECO
+of the stop controller a bench case for the one untested weakness of that ECO. The block passes the `signoff`
+command and is not signed off: the specification defines sign-off as one `make signoff` with SIGNOFF PASS and the
+project's own scripts passing, and `make clock-skew` fails in shift mode at ss, where the insertion delay is
+4.431 ns against 3.5 ns. In func mode every domain is within the insertion and skew limits at ss and ff, and shift
+mode is within the skew limit. A last attempt at the shift-mode insertion was budgeted on run V's database, a
+shared clock entry and one strong clk_scan stage, and neither fits (runs/r13_clock_entry.rst), so neither was
+built. The figures below are run U's (0dc7e6a, whose design files 792c15b and release 1.2 keep); run V, `make
+signoff` on a clean clone of 792c15b with an empty build folder and an empty HOME, reproduced every one of them
+(runs/r12_eco.rst). Figures through the SRAMs rest on their typical-only Liberty and are estimates.
 
 The functional ECO of the stop controller (specification, "Functional ECO: stop controller"; `make signoff-eco`)
 mends a fault that the bench found on the frozen RTL: a clk_tx stop shorter than the monitor's detection time and
@@ -36,7 +35,9 @@ before). The RTL and bench changes are patches in `eco/`, the layout change is a
 and on both netlists. Scan shift, four-state and the ECO's views (`build/eco/views`, VIEWS PASS, LEF equal to the
 release's) passed, and `make signoff-eco` exited 0. Its timing is the release's (setup +0.124 ns at ss, hold
 +0.0036 ns in shift mode at ff). The clock tree is frozen, so the release's shift-mode insertion delay carries
-over and the block with the ECO is not signed off either.
+over and the block with the ECO is not signed off either. In release 1.2 the ECO's stop run continues with 30
+clk_core stops aimed at clk_ring's detection time (`+core_window`). Seven of them can be declared lost after
+`stop_ack_core` fell, and the bench passes with no update lost (runs/r13_clock_entry.rst).
 
 Release 1.0 (2ceacf2, run S) passed the `signoff` command with the clock limits missed in both modes; it stays
 buildable from its commit.
@@ -86,19 +87,18 @@ clock round on the routed database and an ECO stage that the final stage reads; 
 and clock-pin slew at tt among them; insertion delay and skew in func mode at ss and ff, and skew in shift mode;
 the hand-off views (`make views`) and the integration manual; the idle-power ratio on the definition of the
 specification; the planned size, corrected to the synthesized count; the functional ECO of the stop controller
-with its own sign-off configuration.
+with its own sign-off configuration, and its bench case for the clk_core stop window (design review EC-5).
 
 Open (`signoff/pending`):
 - `skew-insertion`: shift-mode insertion delay at ss, 4.431 ns against 3.5 ns (skew 0.424 ns, within 0.6),
-  with the kit-rule ss extraction that sign-off also uses. clk_scan reaches the root mux outputs 1.09 ns after the
-  functional pin paths, ahead of functional trees of up to 2.49 ns below the muxes, so it fits only if one strong
-  stage on thick metal drives all four muxes from the north pin. Bypassing the trunk in the clock round put that
-  net on met2 (0.612 ns of wire), and the round now leaves the trunk in place. Attempts: stock tree, designed
-  roots, island trim and larger clusters (runs/r04_clock_trees.rst), the redesign of runs N and O
-  (runs/r09_clock_redesign.rst), clock buffers at the SRAM clock pins (runs/r10_clean_checkout.rst) and the
-  clock round (runs/r11_clock_round.rst). The stage budget of run V (runs/r12_eco.rst) leaves 1.01 ns from the
-  clk_scan pin to the mux outputs, of which the port, the pin buffer and the mux take 0.93 ns without wire, so no
-  placement of the pin and the muxes fits while the muxes stand at the centres of their domains.
+  with the kit-rule ss extraction that sign-off also uses. Below each root mux the root gate and four clkbuf_16
+  levels take 2.4 to 2.5 ns at ss, so clk_scan must reach a mux output within about 1 ns of its pin, while a
+  port, a buffer and a mux take 0.93 ns with short wires. Attempts: stock tree, designed roots, island trim and
+  larger clusters (runs/r04_clock_trees.rst), the redesign of runs N and O (runs/r09_clock_redesign.rst), clock
+  buffers at the SRAM clock pins (runs/r10_clean_checkout.rst), the clock round (runs/r11_clock_round.rst), and a
+  last, budgeted attempt (runs/r13_clock_entry.rst): a shared clock entry at the north centre, with the root muxes
+  at the pins, lands at 3.49 ns (registers) and 3.56 ns (macros) at global route with a shift-mode skew of
+  0.65 ns, and one strong clk_scan stage at 3.91 ns, so neither was built.
 - `stop-short-restart`, frozen design only: the bench's `stop_restart` run fails on the frozen RTL with
   `+seed=23` (seeds 23, 31, 77, 166 and 186 of 1 to 200; the committed seed 3 passes). A clk_tx stop of about
   64 ns whose restart begins with a 0.4 ns pulse puts two clk_tx edges inside one clk_core cycle, the clk_core
@@ -108,9 +108,10 @@ Open (`signoff/pending`):
 - Weakness: hold at ff on the input path from `tx_in_data[34]` to `u_lane1/history_q[10]` stands at +0.0037 ns in
   shift mode and +0.042 ns in func mode (run U), because the clock round made the mean arrival of clk_tx, to which
   the port delays refer, earlier than that register's clock. It meets the limit with little margin.
-- Weakness of the ECO, found by reasoning and not simulated: clk_ring declares clk_core lost 0.8 to 1.1 us after
-  its last edge, so a clk_core stop of about 0.5 to 0.8 us can still be declared lost after its acknowledge fell,
-  and clk_core's gate then closes for at least 18 edges while the domain runs (design review EC-5).
+- Weakness of the ECO: clk_ring declares clk_core lost 0.8 to 1.1 us after its last edge, so a clk_core stop of
+  about 0.61 to 0.84 us can still be declared lost after its acknowledge fell, and clk_core's gate then closes
+  for 26 to 35 edges while the domain runs (design review EC-5). The ECO's bench now aims stops at that window
+  and shows that the pause only delays the domain's work; it stays a weakness, not a fault.
 
 ## Layout of the repository
 
@@ -165,5 +166,5 @@ sign-off's mutants, the flow through global placement with its checks, `signoff 
 database, the floorplan and scan check with its failing case, and `signoff run signoff/txiq_eco.toml --only
 lock,design,bench` on the ECO's patched RTL and bench. Every step runs, and the last line counts the steps that
 passed. A clean clone of 93ae525 with an empty HOME ran `.ci/run` in 30 minutes, beside a sign-off run on the
-same machine: "ci: 7 of 7 steps passed" (d04aeb6 too, in 25 minutes). The commits after it change only the run
-record and the README.
+same machine: "ci: 7 of 7 steps passed" (d04aeb6 too, in 25 minutes). Release 1.2 changed the ECO's bench patch
+after it.
