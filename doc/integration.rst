@@ -17,8 +17,12 @@ pins, outline, clock tree and placed cells are those of the release, which its s
 confirms, so the LEF abstract and the pin positions stand. Its GDS, netlists, Liberty models and SPEF are written
 into ``build/eco/views`` and replace the release's, because the netlist gains 18 cells.
 
-Release 1.2 changes nothing for the chip against release 1.1: the frozen design's files are the same, so the
-outline, pin positions, clock pins, mean clock arrivals, views and stop sequence stand. A shared clock entry,
+Release 1.2 keeps the frozen design's files of release 1.1, so the outline, pin positions, clock pins and stop
+sequence stand. Its clean build (run X, runs/r13_clock_entry.rst) routed the same placement differently, so its
+views must replace release 1.1's. Their mean clock arrivals at ss differ by at most 0.015 ns (clk_tx 2.948 ns
+against 2.963 ns; clk_core 2.988, clk_orx 2.400, clk_ring 1.846 ns), and at ff by at most 0.012 ns (clk_tx 1.079
+ns). The skew of clk_tx at ss is 0.770 ns in that build, against the block's 0.6 ns limit, with its reference
+macros early. A shared clock entry,
 which would have moved clk_tx and clk_orx to the north edge beside clk_core and clk_scan, was budgeted and not
 built (runs/r13_clock_entry.rst). The ECO's bench gained stops of clk_core aimed at clk_ring's detection time.
 After such a stop, clk_core's root gate can close for 26 to 35 edges after ``stop_ack_core`` fell, which delays
@@ -545,10 +549,12 @@ At the time of writing, the pending list (``signoff/pending``) holds two items, 
 Every check of the ``signoff`` command passes, and the block is not signed off: the specification's sign-off
 asks for the project's own scripts to pass as well, and ``make clock-skew`` fails in shift mode at ss.
 
-- ``skew-insertion``: insertion delay in shift mode at ss, 4.431 ns against 3.5 ns, with the kit-rule ss
-  extraction. The skew in shift mode (0.424 ns) and both limits in func mode at ss and ff are met. At the chip
-  level this concerns the scan clock only: the scan ports are timed against clk_scan's mean arrival, and shift
-  runs at 25 MHz.
+- ``skew-insertion``: in release 1.2's build (run X), insertion delay in shift mode at ss 4.539 ns against
+  3.5 ns and skew 0.770 ns against 0.6 ns, and the skew of clk_tx in func mode at ss 0.770 ns, with the kit-rule
+  ss extraction; every limit at ff is met. Release 1.1's build met func mode and had 4.431 and 0.424 ns in shift
+  mode. In shift mode this concerns the scan clock only: the scan ports are timed against clk_scan's mean
+  arrival, and shift runs at 25 MHz. In func mode the block's own sign-off timing, which uses the built tree,
+  passes.
 - ``stop-short-restart``: a clk_tx stop of 81 to 102 ns without edges whose restart begins with a pulse shorter
   than one clk_core period can be taken for a lost clock after ``stop_ack_tx`` has fallen, and the root gate then
   closes for about 21 clk_tx edges. The chip should restart clk_tx without a runt pulse, or hold ``stop_req_tx``

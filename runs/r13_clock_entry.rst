@@ -65,6 +65,21 @@ the global-route figures fall within 0.09 ns of sign-off's kit-rule extraction f
      - 2.903
      - 3.268
 
+Arrival at each root mux output and below it for the latest register of each domain (ns at ss):
+
+.. code-block:: text
+
+   domain, mode     release (sign-off)                 A (global route)
+                    mux output  below   latest         mux output  below   latest
+   clk_core func    0.850       2.431   3.281          0.330       3.048   3.378
+   clk_tx   func    0.851       2.435   3.286          0.332       3.024   3.356
+   clk_orx  func    0.652       2.104   2.756          0.326       2.761   3.087
+   clk_ring func    0.976       1.046   2.022          1.088       1.054   2.142 (unchanged)
+   clk_scan shift   1.945 (tx)  2.435   4.380          0.442       3.047   3.489 (core)
+
+Under A the entry buffer and the long wire move below the mux, so that the arrival below the mux grows by the
+same amount in both modes.
+
 Stages of the latest sinks, release (sign-off's extraction) against A (global route):
 
 .. code-block:: text
@@ -148,3 +163,80 @@ Few of these stops meet a coefficient copy (none in 19 of the 20 seeds), because
 
 The window runs are part of the ``stop_restart`` run because sign-off's bench allows twelve runs, all of which
 the frozen bench uses.
+
+Release 1.2: runs X and Y
+-------------------------
+
+Run X is ``make signoff`` on a clean clone of 8c38f59 (release 1.2) at ``/work/rel12``, with an empty build folder
+and an empty HOME, nothing seeded, on 8 threads, beside a CI run for the first 30 minutes; it took 137 minutes.
+Run Y is ``make signoff-eco`` in the same clone right after it, 50 minutes. The frozen design's files are those of
+release 1.1.
+
+Run X gave SIGNOFF PASS with 30 checks, the record against ``runs/signoff.csv`` included (28 figures within 2%).
+Scan shift (nine chains, 4,797 registers), four-state, utilization (46.6% and 49.0%), idle power (2.9% at tt,
+3.9% at ss) and the views (VIEWS PASS) passed, each failing case failing as meant. ``make clock-skew`` failed, and
+this time in func mode too:
+
+.. code-block:: text
+
+   PASS func ss_100C_1v60 clk_core: skew 0.219 ns (limit 0.6), insertion 3.285 ns (limit 3.5)
+   PASS func ss_100C_1v60 clk_orx: skew 0.313 ns (limit 0.6), insertion 2.758 ns (limit 3.5)
+   PASS func ss_100C_1v60 clk_ring: skew 0.093 ns (limit 0.6), insertion 2.018 ns (limit 3.5)
+   FAIL func ss_100C_1v60 clk_tx: skew 0.770 ns (limit 0.6), insertion 3.465 ns (limit 3.5)
+   PASS func ff_n40C_1v95 clk_core: skew 0.090 ns (limit 0.6), insertion 1.215 ns (limit 3.5)
+   PASS func ff_n40C_1v95 clk_orx: skew 0.156 ns (limit 0.6), insertion 1.043 ns (limit 3.5)
+   PASS func ff_n40C_1v95 clk_ring: skew 0.044 ns (limit 0.6), insertion 0.782 ns (limit 3.5)
+   PASS func ff_n40C_1v95 clk_tx: skew 0.282 ns (limit 0.6), insertion 1.262 ns (limit 3.5)
+   FAIL shift ss_100C_1v60 clk_scan: skew 0.770 ns (limit 0.6), insertion 4.539 ns (limit 3.5)
+   PASS shift ff_n40C_1v95 clk_scan: skew 0.282 ns (limit 0.6), insertion 1.668 ns (limit 3.5)
+
+Runs U and V had built identical databases, and run X did not. Its global placement, repair, detailed placement,
+tree and global route logs equal run V's line for line, and the placed cells stand at the same places, but from the
+placement repair on five buffers and one net are stored in another order in the database. Detailed routing depends
+on that order, so its wires differ from the track assignment on (17,151 vertical wires against 17,188). Runs U and
+V ran in checkouts whose paths have the same length, and run X in a shorter one. The clock round then saw other
+extracted arrivals. Its first two rounds behaved as in run V, but its third round was still outside the bounds in
+shift mode, and the moves of its second round had left clk_tx at 0.653 ns of skew where the round had predicted
+0.451 ns. The third round moved again, the ECO round split leaves after it, and clk_tx ended at 0.770 ns with its
+reference macros 0.6 ns before its latest register.
+
+Worst slack per clock on run X's database (``scripts/worst_paths.tcl``, sign-off's parasitics): setup at ss
+clk_core +0.117, clk_tx +2.539, clk_orx +6.136, clk_ring +51.74 ns; hold at ff between registers clk_core +0.102
+(SRAM data pin, estimate), clk_tx +0.071, clk_orx +0.140, clk_ring +0.192 ns; shift mode setup +14.49 ns at ss and
+hold +0.035 ns at ff. Sign-off's worst hold is +0.0549 ns in func mode and +0.0264 ns in shift mode at ff, on the
+input path from ``tx_in_data[37]`` to ``u_lane1/history_q[13]``. ``signoff run signoff/txiq.toml --only
+slack,power,routing,size,constrained,placement --record`` renewed the frozen design's rows of
+``runs/signoff.csv`` from run X (setup +0.117 ns, hold +0.026 ns, 65.78 mW).
+
+Run Y gave SIGNOFF PASS with 31 checks: [frozen] found no change of ports, pins, outline, clock tree or placement
+against run X's database, 18 cells were added (at most 23), none removed or moved, the bench passed 19 of 19 items
+with ``stop_restart +seed=23 +core_window`` (46,361 and 44,263 clk_core cycles, 7 stops in the window), gatesim 24
+of 24, equivalence and rtl against the patched RTL, drc and lvs, and the record (32 figures). Scan shift,
+four-state and the ECO's views (VIEWS PASS) passed, and ``make signoff-eco`` exited 0. Its timing is run X's
+(setup +0.117 ns, hold +0.0267 ns). Its clock tree is run X's, so the clock-skew figures above stand for it.
+
+``--release`` was run for neither configuration: ``make clock-skew`` fails, and ``skew-insertion`` is open.
+
+Run Z: a clock round that undoes a worsening round
+--------------------------------------------------
+
+A variant of the clock round measures once more after its third round and undoes a round whose moves left the
+domains further outside the bounds (the sum of each domain's excess over the insertion and skew bounds). On a copy
+of run X's build, from the router's database on, its third round read 1.183 ns outside against 0.984 ns before
+the second round's moves and passed the second round's input on. ``make clock-skew`` on the result:
+
+.. code-block:: text
+
+   func ss   clk_core 3.285 / 0.216, clk_tx 3.352 / 0.410, clk_orx 2.758 / 0.312, clk_ring 2.021 / 0.086 ns (all pass)
+   func ff   clk_core 1.215 / 0.089, clk_tx 1.233 / 0.167, clk_orx 1.042 / 0.156, clk_ring 0.783 / 0.042 ns (all pass)
+   shift     ss 4.427 / 0.440 ns (insertion fails), ff 1.639 / 0.177 ns
+
+Its sign-off failed electrical, though: the clock pin ``u_ref_ram0/u_macro/clk1`` reached 0.75 ns of slew at ss in
+both modes against 0.75 ns, which the ECO round, reading 0.699 ns on its own extraction, left as it was; hold fell
+to +0.0026 ns. The variant was not adopted, and the flow keeps the clock round of release 1.1.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 8c38f59 with an empty HOME, beside run X: "ci: 7 of 7 steps passed" in 29
+minutes, the ECO's bench with the clk_core window included.

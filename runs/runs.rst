@@ -249,3 +249,35 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 0 antenna nets
      - 2,404 x 1,719
      - r12
+   * - X
+     - clean clone of 8c38f59 (release 1.2) to GDS, clock round, ECO round, sign-off, own scripts, views
+     - +0.117
+     - +2.539
+     - 0
+     - +0.026
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r13
+   * - Y
+     - functional ECO of the stop controller on run X's database in the same clone, its sign-off, own scripts,
+       views
+     - +0.117
+     - not read
+     - 0
+     - +0.027
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r13
+   * - Z
+     - run X's routed database from the clock round on, with a clock round that undoes a worsening round, to
+       GDS and sign-off (not adopted)
+     - +0.117
+     - not read
+     - 0
+     - +0.003
+     - 0
+     - 0 router markers; electrical failed
+     - 2,404 x 1,719
+     - r13
