@@ -213,7 +213,8 @@ against run X's database, 18 cells were added (at most 23), none removed or move
 with ``stop_restart +seed=23 +core_window`` (46,361 and 44,263 clk_core cycles, 7 stops in the window), gatesim 24
 of 24, equivalence and rtl against the patched RTL, drc and lvs, and the record (32 figures). Scan shift,
 four-state and the ECO's views (VIEWS PASS) passed, and ``make signoff-eco`` exited 0. Its timing is run X's
-(setup +0.117 ns, hold +0.0267 ns). Its clock tree is run X's, so the clock-skew figures above stand for it.
+(setup +0.117 ns, hold +0.0267 ns). Its clock tree is run X's, so the clock-skew figures above stand for it. The
+same ``--only ... --record`` run on its configuration renewed the ECO's rows of ``runs/signoff.csv`` from run Y.
 
 ``--release`` was run for neither configuration: ``make clock-skew`` fails, and ``skew-insertion`` is open.
 

@@ -42,16 +42,16 @@ txiq_eco,bench_stop_met_transfers_orx,4
 txiq_eco,bench_stop_met_transfers_tx,6
 txiq_eco,bench_stop_transfers,5
 txiq_eco,bench_update_cycles,52
-txiq_eco,cell_area_um2,462310
+txiq_eco,cell_area_um2,462345
 txiq_eco,core_area_um2,4.1325e+06
 txiq_eco,die_area_um2,4.20083e+06
 txiq_eco,excepted_endpoints,873
 txiq_eco,exceptions,35
-txiq_eco,hold_slack_ns,0.003571
+txiq_eco,hold_slack_ns,0.02665
 txiq_eco,max_delays_ns,43.401
 txiq_eco,period_ns,12.658
-txiq_eco,power_mw,65.8304
-txiq_eco,setup_slack_ns,0.124349
+txiq_eco,power_mw,65.7792
+txiq_eco,setup_slack_ns,0.117056
 txiq_eco,synth_cells,49159
 txiq_eco,timed_endpoints,21701
-txiq_eco,wire_length_um,2.11077e+06
+txiq_eco,wire_length_um,2.10914e+06
