@@ -23,7 +23,7 @@ and V had built the same placement with another routing and met func mode (clk_t
 routing depends on the order in which the database stores a few buffers, which differed in run X's checkout,
 and the clock round then took moves on clk_tx that the extraction after rerouting did not confirm. A clock round
 that undoes such a round brought run X's database back within the func limits but failed sign-off's slew limit
-at one SRAM clock pin by rounding (run Z), so it was not adopted. A last attempt at the shift-mode insertion was
+at one SRAM clock pin (0.75 ns, run Z), so it was not adopted. A last attempt at the shift-mode insertion was
 budgeted on run V's database, a shared clock entry and one strong clk_scan stage, and neither fits, so neither
 was built. `--release` was not run, because an own script fails and `skew-insertion` is open.
 
