@@ -95,7 +95,7 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_po
 # between two clocks is therefore bounded to one period of the faster clock, without clock latency, so that held data
 # settles before the synchronized request takes it, and its hold check is cut because the clocks are asynchronous.
 
-# ring to core: configuration words, status fetch, soft reset and the lost-clock clear of clk_core
+# ring to core: configuration words, status fetch, soft reset and the lost-clock clear and arm toggle of clk_core
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # ring to core: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
@@ -125,12 +125,12 @@ set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_c
 # observation to ring: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_orx] -to [get_clocks clk_ring]
 
-# core to transmit: coefficient set and its request, capture request and parameters, lost-clock clear of clk_tx
+# core to transmit: coefficient set and its request, capture request and parameters, lost-clock clear and arm toggle of clk_tx
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
 # core to transmit: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tx]
 
-# core to observation: capture request and parameters, lost-clock clear of clk_orx
+# core to observation: capture request and parameters, lost-clock clear and arm toggle of clk_orx
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_orx]
 # core to observation: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_orx]

@@ -54,10 +54,16 @@ module txiq #(
   logic                 tx_toggle;
   logic                 orx_toggle;
   logic [1:0]           core_watch_lost;
+  logic [1:0]           core_watch_arm;
   logic [1:0]           ring_watch_lost;
+  logic [1:0]           ring_watch_arm;
   logic                 tx_lost;
+  logic                 tx_lost_arm;
   logic                 orx_lost;
+  logic                 orx_lost_arm;
   logic                 core_lost;
+  logic                 core_lost_arm;
+  logic                 core_halted;
   logic                 core_busy;
   logic                 core_safe;
   logic                 orx_busy;
@@ -207,7 +213,11 @@ module txiq #(
   logic                 unused_core_alive;
   logic                 unused_core_out_valid;
   logic [1:0]           unused_tx_watch_lost;
+  logic [1:0]           unused_tx_watch_arm;
+  logic                 unused_tx_halted;
   logic [1:0]           unused_orx_watch_lost;
+  logic [1:0]           unused_orx_watch_arm;
+  logic                 unused_orx_halted;
   logic                 unused_orx_out_valid;
   logic                 unused_ring_clk_gated;
   logic                 unused_ring_gate_resumed;
@@ -216,6 +226,8 @@ module txiq #(
   logic                 unused_ring_stop_ack;
   logic                 unused_ring_toggle;
   logic                 unused_ring_watch_lost;
+  logic                 unused_ring_watch_arm;
+  logic                 unused_ring_halted;
   logic [3:1]           unused_lane_valid;
   logic                 unused_tx_config_busy;
   logic                 unused_ref_req_seen;
@@ -243,20 +255,25 @@ module txiq #(
     .safe         (core_safe),
     .busy         (core_busy),
     .lost         (core_lost),
+    .lost_arm     (core_lost_arm),
     .toggle       (core_toggle),
     .watch_toggle ({orx_toggle, tx_toggle}),
     .watch_lost   (core_watch_lost),
+    .watch_arm    (core_watch_arm),
     .lane_valid   (1'b0),
     .out_valid    (unused_core_out_valid),
     .clk_free     (core_clk_free),
     .clk_gated    (core_clk),
     .rst_n        (core_rst_n),
     .gate_resumed (unused_core_gate_resumed),
+    .halted       (core_halted),
     .alive        (unused_core_alive)
   );
 
-  assign tx_lost  = core_watch_lost[0];
-  assign orx_lost = core_watch_lost[1];
+  assign tx_lost      = core_watch_lost[0];
+  assign tx_lost_arm  = core_watch_arm[0];
+  assign orx_lost     = core_watch_lost[1];
+  assign orx_lost_arm = core_watch_arm[1];
 
   txiq_domain_control #(
     .GATED         (1'b1),
@@ -276,15 +293,18 @@ module txiq #(
     .safe         (~copy_busy),
     .busy         (1'b1),
     .lost         (tx_lost),
+    .lost_arm     (tx_lost_arm),
     .toggle       (tx_toggle),
     .watch_toggle (2'b00),
     .watch_lost   (unused_tx_watch_lost),
+    .watch_arm    (unused_tx_watch_arm),
     .lane_valid   (lane_valid[0]),
     .out_valid    (tx_out_valid),
     .clk_free     (tx_clk_free),
     .clk_gated    (tx_clk),
     .rst_n        (tx_rst_n),
     .gate_resumed (tx_gate_resumed),
+    .halted       (unused_tx_halted),
     .alive        (tx_alive)
   );
 
@@ -306,15 +326,18 @@ module txiq #(
     .safe         (1'b1),
     .busy         (orx_busy),
     .lost         (orx_lost),
+    .lost_arm     (orx_lost_arm),
     .toggle       (orx_toggle),
     .watch_toggle (2'b00),
     .watch_lost   (unused_orx_watch_lost),
+    .watch_arm    (unused_orx_watch_arm),
     .lane_valid   (1'b0),
     .out_valid    (unused_orx_out_valid),
     .clk_free     (orx_clk_free),
     .clk_gated    (orx_clk),
     .rst_n        (orx_rst_n),
     .gate_resumed (orx_gate_resumed),
+    .halted       (unused_orx_halted),
     .alive        (orx_alive)
   );
 
@@ -338,20 +361,25 @@ module txiq #(
     .safe         (1'b1),
     .busy         (1'b1),
     .lost         (1'b0),
+    .lost_arm     (1'b0),
     .toggle       (unused_ring_toggle),
     .watch_toggle ({1'b0, core_toggle}),
     .watch_lost   (ring_watch_lost),
+    .watch_arm    (ring_watch_arm),
     .lane_valid   (1'b0),
     .out_valid    (unused_ring_out_valid),
     .clk_free     (ring_clk),
     .clk_gated    (unused_ring_clk_gated),
     .rst_n        (ring_rst_n),
     .gate_resumed (unused_ring_gate_resumed),
+    .halted       (unused_ring_halted),
     .alive        (unused_ring_alive)
   );
 
   assign core_lost              = ring_watch_lost[0];
+  assign core_lost_arm          = ring_watch_arm[0];
   assign unused_ring_watch_lost = ring_watch_lost[1];
+  assign unused_ring_watch_arm  = ring_watch_arm[1];
 
   // configuration ring
   txiq_ring u_ring (
@@ -604,6 +632,7 @@ module txiq #(
     .orx_alive       (orx_alive),
     .tx_lost         (tx_lost),
     .orx_lost        (orx_lost),
+    .core_halted     (core_halted),
     .align_read      (align_read),
     .align_pair      (align_read_pair),
     .align_ref_addr  (align_ref_addr),

@@ -24,6 +24,7 @@ module txiq_capture_reader (
   input  logic        orx_alive,
   input  logic        tx_lost,
   input  logic        orx_lost,
+  input  logic        core_halted,
 
   input  logic        align_read,
   input  logic        align_pair,
@@ -165,7 +166,13 @@ module txiq_capture_reader (
           req_q   <= 1'b1;
         end
         REQUEST: begin
-          if (ref_done_seen && obs_done_seen) begin
+          // a writer's clock may have stopped unseen while clk_core was stopped, so that capture is repeated
+          if (core_halted) begin
+            state_q     <= IDLE;
+            req_q       <= 1'b0;
+            low_count_q <= '0;
+            failed_q    <= 1'b1;
+          end else if (ref_done_seen && obs_done_seen) begin
             state_q     <= IDLE;
             req_q       <= 1'b0;
             low_count_q <= '0;

@@ -18,9 +18,11 @@ module txiq_domain_control #(
   input  logic       busy,
 
   input  logic       lost,
+  input  logic       lost_arm,
   output logic       toggle,
   input  logic [1:0] watch_toggle,
   output logic [1:0] watch_lost,
+  output logic [1:0] watch_arm,
 
   input  logic       lane_valid,
   output logic       out_valid,
@@ -29,6 +31,7 @@ module txiq_domain_control #(
   output logic       clk_gated,
   output logic       rst_n,
   output logic       gate_resumed,
+  output logic       halted,
   output logic       alive
 );
 
@@ -84,6 +87,7 @@ module txiq_domain_control #(
       logic       seen;
       logic       previous_q;
       logic [2:0] quiet_q;
+      logic       arm_q;
       logic       lost_q;
 
       txiq_sync u_toggle_sync (
@@ -94,10 +98,13 @@ module txiq_domain_control #(
       );
 
       // lost after eight own cycles without a change
+      // The arm toggle flips four cycles before lost rises, while lost is low. The watched domain counts lost
+      // only while it has had no edge since that flip, so a declaration that comes after a restart is ignored.
       always_ff @(posedge clk_free or negedge island_rst_n) begin
         if (!island_rst_n) begin
           previous_q <= 1'b0;
           quiet_q    <= '0;
+          arm_q      <= 1'b0;
           lost_q     <= 1'b0;
         end else begin
           previous_q <= seen;
@@ -106,6 +113,9 @@ module txiq_domain_control #(
             lost_q  <= 1'b0;
           end else if (quiet_q != 3'd7) begin
             quiet_q <= quiet_q + 1'b1;
+            if (quiet_q == 3'd3) begin
+              arm_q <= ~arm_q;
+            end
           end else begin
             lost_q <= 1'b1;
           end
@@ -113,16 +123,20 @@ module txiq_domain_control #(
       end
 
       assign watch_lost[i] = lost_q;
+      assign watch_arm[i]  = arm_q;
     end else begin : g_unused
       logic unused_watch_toggle;
 
       assign unused_watch_toggle = watch_toggle[i];
       assign watch_lost[i]       = 1'b0;
+      assign watch_arm[i]        = 1'b0;
     end
   end
 
   if (GATED) begin : g_gated
     logic       domain_reset_n;
+    logic       arm_seen_q;
+    logic       lost_armed;
     logic       lost_clear_n;
     logic       clean;
     logic [4:0] settle_q;
@@ -133,6 +147,7 @@ module txiq_domain_control #(
     logic       open_next;
     logic       closed_q;
     logic       resumed_q;
+    logic       halted_q;
     logic       alive_q;
     logic       gate_enable;
 
@@ -154,9 +169,23 @@ module txiq_domain_control #(
       .reset_n    (island_rst_n)
     );
 
+    // lost clock qualifier
+    // The monitor's arm toggle is taken by one flop, which is safe because the toggle changes only while lost is
+    // low. Lost then counts only while this clock has had no edge since the toggle flipped, that is while the
+    // clock is stopped, and it is released by the first edge after the restart, when closed_q rises too.
+    always_ff @(posedge clk_free or negedge island_rst_n) begin
+      if (!island_rst_n) begin
+        arm_seen_q <= 1'b0;
+      end else begin
+        arm_seen_q <= lost_arm;
+      end
+    end
+
+    assign lost_armed = lost & (lost_arm ^ arm_seen_q);
+
     // lost clock release
     // lost clears the synchronizer at once, and its release needs two own edges
-    assign lost_clear_n = ~lost | test_mode;
+    assign lost_clear_n = ~lost_armed | test_mode;
 
     txiq_sync u_lost_sync (
       .clk     (clk_free),
@@ -165,10 +194,12 @@ module txiq_domain_control #(
       .q       (clean)
     );
 
+    // a held request reloads the count too, so that a clock declared lost just after a short stop's restart
+    // finds the acknowledge still high
     always_ff @(posedge clk_free or negedge island_rst_n) begin
       if (!island_rst_n) begin
         settle_q <= '0;
-      end else if (!clean) begin
+      end else if (!clean || (stopped_q && stop_seen)) begin
         settle_q <= 5'd16;
       end else if (settle_q != '0) begin
         settle_q <= settle_q - 1'b1;
@@ -223,6 +254,15 @@ module txiq_domain_control #(
       end
     end
 
+    // halted from a stop or a lost clock until the first edge that reaches the gated tree again
+    always_ff @(posedge clk_free or negedge island_rst_n) begin
+      if (!island_rst_n) begin
+        halted_q <= 1'b0;
+      end else begin
+        halted_q <= stopped_next | ~ready | (halted_q & closed_q);
+      end
+    end
+
     always_ff @(posedge clk_free or negedge rst_n) begin
       if (!rst_n) begin
         alive_q <= 1'b0;
@@ -231,8 +271,8 @@ module txiq_domain_control #(
       end
     end
 
-    // the lost level is the one input of the gate enable that is not an island flop
-    assign gate_enable = ~closed_q & ~lost;
+    // the qualified lost level is the one input of the gate enable that is not an island flop
+    assign gate_enable = ~closed_q & ~lost_armed;
 
     txiq_clock_gate u_root_gate (
       .clk       (clk_free),
@@ -242,6 +282,7 @@ module txiq_domain_control #(
     );
 
     assign gate_resumed = resumed_q;
+    assign halted       = halted_q;
     assign alive        = alive_q;
 
     // qualified output valid
@@ -275,10 +316,11 @@ module txiq_domain_control #(
     );
 
     assign island_rst_n  = rst_n;
-    assign unused_inputs = soft_reset ^ stop_req ^ safe ^ busy ^ lost ^ lane_valid ^ scan_en;
+    assign unused_inputs = soft_reset ^ stop_req ^ safe ^ busy ^ lost ^ lost_arm ^ lane_valid ^ scan_en;
     assign clk_gated     = clk_free;
     assign stop_ack      = 1'b0;
     assign gate_resumed  = 1'b0;
+    assign halted        = 1'b0;
     assign alive         = 1'b1;
     assign out_valid     = 1'b0;
   end

@@ -29,10 +29,12 @@ module txiq_ring_transfer #(
     .q       (ack_seen)
   );
 
-  // the copy is taken one cycle before the request rises
-  assign load = pending_q & ~loaded_q & ~req_q & ~ack_seen;
+  // the copy is taken one cycle before the request rises, and never while the domain is in soft reset
+  assign load = pending_q & ~loaded_q & ~req_q & ~ack_seen & ~hold_pending;
 
   // pending is set after reset and held while the domain is in soft reset
+  // A request is withdrawn when the soft reset begins, since a receiver in reset cannot take it, so the domain
+  // takes a copy loaded after the reset ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 1'b1;
@@ -41,7 +43,9 @@ module txiq_ring_transfer #(
     end else begin
       pending_q <= (pending_q & ~load) | written | hold_pending;
       loaded_q  <= load;
-      if (loaded_q) begin
+      if (hold_pending) begin
+        req_q <= 1'b0;
+      end else if (loaded_q) begin
         req_q <= 1'b1;
       end else if (ack_seen) begin
         req_q <= 1'b0;

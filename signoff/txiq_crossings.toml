@@ -45,9 +45,9 @@ reason = "CONTROL soft-reset bits from the ring, asserted asynchronously and rel
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_control.g_monitor[*].g_used.lost_q", "u_ring_control.g_monitor[0].g_used.lost_q"]
+from = ["u_core_control.g_monitor[*].g_used.lost_q", "u_ring_control.g_monitor[0].g_used.lost_q", "u_core_control.g_monitor[*].g_used.arm_q", "u_ring_control.g_monitor[0].g_used.arm_q"]
 to = ["u_core_control.g_gated.u_lost_sync.*", "u_tx_control.g_gated.u_lost_sync.*", "u_orx_control.g_gated.u_lost_sync.*"]
-reason = "lost-clock level, which clears the lost domain's lost synchronizer asynchronously and is released by two edges of that domain's clock"
+reason = "lost-clock level, qualified by the monitor's arm toggle, which clears the lost domain's lost synchronizer asynchronously and is released by two edges of that domain's clock"
 
 # held data
 [[crossing]]
@@ -92,11 +92,21 @@ from = ["u_coef_sender.shadow_chain", "u_coef_sender.shadow_data"]
 to = ["u_lane*.image_coef_q", "u_lane*.leakage_hold_q", "u_lane*.leakage_load_q"]
 reason = "coefficient set in the sender's shadow, stable while coef_req is high, written to the chosen lane only in the copy cycle after the synchronized request"
 
-# The monitors' lost levels clear the watched domain's gate enable directly, as the clock plan asks: the sdlclkp
-# latch takes the clear while that clock is already stopped low, and the level falls only after the domain's own
-# closed_q is set again, so the gate stays shut until 16 clean edges have passed.
+# The monitors' lost levels clear the watched domain's gate enable, as the clock plan asks. The watched domain
+# counts a lost level only while its clock has had no edge since the monitor's arm toggle flipped, four monitor
+# cycles before lost rises, so the sdlclkp latch takes the clear while that clock is stopped low. The first edge
+# after the restart sets closed_q and ends the qualified level together, so the gate stays shut until 16 clean
+# edges have passed.
 [[crossing]]
 scheme = "other"
-from = ["u_core_control.g_monitor[*].g_used.lost_q", "u_ring_control.g_monitor[0].g_used.lost_q"]
+from = ["u_core_control.g_monitor[*].g_used.lost_q", "u_ring_control.g_monitor[0].g_used.lost_q", "u_core_control.g_monitor[*].g_used.arm_q", "u_ring_control.g_monitor[0].g_used.arm_q"]
 to = ["u_tx_control.g_gated.u_root_gate.u_cell.GATE", "u_orx_control.g_gated.u_root_gate.u_cell.GATE", "u_core_control.g_gated.u_root_gate.u_cell.GATE"]
-reason = "lost-clock clear of the gate enable, taken by the latch while the watched clock is stopped; released only after closed_q is set"
+reason = "lost-clock clear of the gate enable, counted only while the watched clock has had no edge since the arm toggle flipped, so the latch takes it while that clock is stopped; ended by the first edge after the restart, which sets closed_q"
+
+# The arm toggle enters one flop of the watched domain. It changes only while lost is low, and the flop's copy
+# is used only to qualify lost, so a sample taken as the toggle changes reaches neither the gate nor the domain.
+[[crossing]]
+scheme = "other"
+from = ["u_core_control.g_monitor[*].g_used.arm_q", "u_ring_control.g_monitor[0].g_used.arm_q"]
+to = ["u_tx_control.g_gated.arm_seen_q", "u_orx_control.g_gated.arm_seen_q", "u_core_control.g_gated.arm_seen_q"]
+reason = "monitor's arm toggle, copied by one flop of the watched domain; it changes only while the lost level is low and the copy only qualifies that level, so a late or unsettled copy has no effect"
