@@ -64,6 +64,10 @@ module txiq #(
   logic                 core_lost;
   logic                 core_lost_arm;
   logic                 core_halted;
+  logic                 core_arm_echo;
+  logic                 tx_arm_echo;
+  logic                 orx_arm_echo;
+  logic                 unused_ring_arm_echo;
   logic                 core_busy;
   logic                 core_safe;
   logic                 orx_busy;
@@ -256,10 +260,12 @@ module txiq #(
     .busy         (core_busy),
     .lost         (core_lost),
     .lost_arm     (core_lost_arm),
+    .arm_echo     (core_arm_echo),
     .toggle       (core_toggle),
     .watch_toggle ({orx_toggle, tx_toggle}),
     .watch_lost   (core_watch_lost),
     .watch_arm    (core_watch_arm),
+    .watch_echo   ({orx_arm_echo, tx_arm_echo}),
     .lane_valid   (1'b0),
     .out_valid    (unused_core_out_valid),
     .clk_free     (core_clk_free),
@@ -294,10 +300,12 @@ module txiq #(
     .busy         (1'b1),
     .lost         (tx_lost),
     .lost_arm     (tx_lost_arm),
+    .arm_echo     (tx_arm_echo),
     .toggle       (tx_toggle),
     .watch_toggle (2'b00),
     .watch_lost   (unused_tx_watch_lost),
     .watch_arm    (unused_tx_watch_arm),
+    .watch_echo   (2'b00),
     .lane_valid   (lane_valid[0]),
     .out_valid    (tx_out_valid),
     .clk_free     (tx_clk_free),
@@ -327,10 +335,12 @@ module txiq #(
     .busy         (orx_busy),
     .lost         (orx_lost),
     .lost_arm     (orx_lost_arm),
+    .arm_echo     (orx_arm_echo),
     .toggle       (orx_toggle),
     .watch_toggle (2'b00),
     .watch_lost   (unused_orx_watch_lost),
     .watch_arm    (unused_orx_watch_arm),
+    .watch_echo   (2'b00),
     .lane_valid   (1'b0),
     .out_valid    (unused_orx_out_valid),
     .clk_free     (orx_clk_free),
@@ -362,10 +372,12 @@ module txiq #(
     .busy         (1'b1),
     .lost         (1'b0),
     .lost_arm     (1'b0),
+    .arm_echo     (unused_ring_arm_echo),
     .toggle       (unused_ring_toggle),
     .watch_toggle ({1'b0, core_toggle}),
     .watch_lost   (ring_watch_lost),
     .watch_arm    (ring_watch_arm),
+    .watch_echo   ({1'b0, core_arm_echo}),
     .lane_valid   (1'b0),
     .out_valid    (unused_ring_out_valid),
     .clk_free     (ring_clk),

@@ -19,10 +19,12 @@ module txiq_domain_control #(
 
   input  logic       lost,
   input  logic       lost_arm,
+  output logic       arm_echo,
   output logic       toggle,
   input  logic [1:0] watch_toggle,
   output logic [1:0] watch_lost,
   output logic [1:0] watch_arm,
+  input  logic [1:0] watch_echo,
 
   input  logic       lane_valid,
   output logic       out_valid,
@@ -85,7 +87,9 @@ module txiq_domain_control #(
   for (genvar i = 0; i < 2; i++) begin : g_monitor
     if (i < MONITORS) begin : g_used
       logic       seen;
+      logic       echo;
       logic       previous_q;
+      logic       echo_previous_q;
       logic [2:0] quiet_q;
       logic       arm_q;
       logic       lost_q;
@@ -97,23 +101,34 @@ module txiq_domain_control #(
         .q       (seen)
       );
 
-      // lost after eight own cycles without a change
-      // The arm toggle flips four cycles before lost rises, while lost is low. The watched domain counts lost
-      // only while it has had no edge since that flip, so a declaration that comes after a restart is ignored.
+      txiq_sync u_echo_sync (
+        .clk     (clk_free),
+        .clear_n (island_rst_n),
+        .d       (watch_echo[i]),
+        .q       (echo)
+      );
+
+      // lost after eight own cycles without a change of the toggle or the echo
+      // The arm toggle flips four cycles before lost rises, while lost is low, unless the watched domain has not
+      // yet copied the last flip. The watched domain counts lost only while it has had no edge since that flip,
+      // and any edge it has changes its copy, which ends the count through the echo, so a declaration that the
+      // domain ignores is followed by a new count.
       always_ff @(posedge clk_free or negedge island_rst_n) begin
         if (!island_rst_n) begin
-          previous_q <= 1'b0;
-          quiet_q    <= '0;
-          arm_q      <= 1'b0;
-          lost_q     <= 1'b0;
+          previous_q      <= 1'b0;
+          echo_previous_q <= 1'b0;
+          quiet_q         <= '0;
+          arm_q           <= 1'b0;
+          lost_q          <= 1'b0;
         end else begin
-          previous_q <= seen;
-          if (seen != previous_q) begin
+          previous_q      <= seen;
+          echo_previous_q <= echo;
+          if (seen != previous_q || echo != echo_previous_q) begin
             quiet_q <= '0;
             lost_q  <= 1'b0;
           end else if (quiet_q != 3'd7) begin
             quiet_q <= quiet_q + 1'b1;
-            if (quiet_q == 3'd3) begin
+            if (quiet_q == 3'd3 && echo == arm_q) begin
               arm_q <= ~arm_q;
             end
           end else begin
@@ -125,9 +140,9 @@ module txiq_domain_control #(
       assign watch_lost[i] = lost_q;
       assign watch_arm[i]  = arm_q;
     end else begin : g_unused
-      logic unused_watch_toggle;
+      logic unused_watch_inputs;
 
-      assign unused_watch_toggle = watch_toggle[i];
+      assign unused_watch_inputs = watch_toggle[i] ^ watch_echo[i];
       assign watch_lost[i]       = 1'b0;
       assign watch_arm[i]        = 1'b0;
     end
@@ -136,6 +151,8 @@ module txiq_domain_control #(
   if (GATED) begin : g_gated
     logic       domain_reset_n;
     logic       arm_seen_q;
+    logic       arm_seen_previous_q;
+    logic       arm_seen_older_q;
     logic       lost_armed;
     logic       lost_clear_n;
     logic       clean;
@@ -172,16 +189,22 @@ module txiq_domain_control #(
     // lost clock qualifier
     // The monitor's arm toggle is taken by one flop, which is safe because the toggle changes only while lost is
     // low. Lost then counts only while this clock has had no edge since the toggle flipped, that is while the
-    // clock is stopped, and it is released by the first edge after the restart, when closed_q rises too.
+    // clock is stopped, and it is released by the first edge after the restart. A copy that changes means that
+    // the clock stood still for the monitor's arming time, which two more flops pass to the halted flag.
     always_ff @(posedge clk_free or negedge island_rst_n) begin
       if (!island_rst_n) begin
-        arm_seen_q <= 1'b0;
+        arm_seen_q          <= 1'b0;
+        arm_seen_previous_q <= 1'b0;
+        arm_seen_older_q    <= 1'b0;
       end else begin
-        arm_seen_q <= lost_arm;
+        arm_seen_q          <= lost_arm;
+        arm_seen_previous_q <= arm_seen_q;
+        arm_seen_older_q    <= arm_seen_previous_q;
       end
     end
 
     assign lost_armed = lost & (lost_arm ^ arm_seen_q);
+    assign arm_echo   = arm_seen_q;
 
     // lost clock release
     // lost clears the synchronizer at once, and its release needs two own edges
@@ -259,7 +282,7 @@ module txiq_domain_control #(
       if (!island_rst_n) begin
         halted_q <= 1'b0;
       end else begin
-        halted_q <= stopped_next | ~ready | (halted_q & closed_q);
+        halted_q <= stopped_next | ~ready | (arm_seen_previous_q ^ arm_seen_older_q) | (halted_q & closed_q);
       end
     end
 
@@ -271,8 +294,10 @@ module txiq_domain_control #(
       end
     end
 
-    // the qualified lost level is the one input of the gate enable that is not an island flop
-    assign gate_enable = ~closed_q & ~lost_armed;
+    // the qualified lost level and the lost synchronizer that it clears are the inputs of the gate enable that
+    // can change between edges, and both only while the clock is stopped or just after its edge, so the gate
+    // and the output valid take the same decision at the next edge
+    assign gate_enable = ~closed_q & clean & ~lost_armed;
 
     txiq_clock_gate u_root_gate (
       .clk       (clk_free),
@@ -317,6 +342,7 @@ module txiq_domain_control #(
 
     assign island_rst_n  = rst_n;
     assign unused_inputs = soft_reset ^ stop_req ^ safe ^ busy ^ lost ^ lost_arm ^ lane_valid ^ scan_en;
+    assign arm_echo      = 1'b0;
     assign clk_gated     = clk_free;
     assign stop_ack      = 1'b0;
     assign gate_resumed  = 1'b0;

@@ -32,6 +32,11 @@ scheme = "synchroniser"
 from = ["u_tx_control.toggle", "u_orx_control.toggle", "u_core_control.toggle"]
 reason = "activity toggles of the watched clocks, synchronized by the monitor in the watching domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_control.arm_echo", "u_orx_control.arm_echo", "u_core_control.arm_echo"]
+reason = "the watched domain's copy of the monitor's arm toggle, echoed back and synchronized by the monitor in the watching domain"
+
 # resets
 [[crossing]]
 scheme = "reset"
