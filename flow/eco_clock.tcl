@@ -133,8 +133,8 @@ foreach mode {func shift} {
       $count $earliest $latest [expr {$latest - $earliest}] [expr {$ok ? "" : ", outside"}]]
   }
 }
-if {$within} {
-  puts "clock eco: within the acceptance bounds, the database passes through unchanged"
+if {$within || $::env(TXIQ_CLOCK_MEASURE)} {
+  puts "clock eco: within the acceptance bounds or measured only, the database passes through unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_clock_next.odb
   exit
 }
