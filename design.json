@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=idle +seed=2",
-      "+test=stop_restart +seed=3",
+      "+test=stop_restart +seed=23 +core_window",
       "+test=resets +seed=4",
       "+test=reset_offsets +seed=5",
       "+test=config_offsets +seed=12",

@@ -204,9 +204,10 @@ each one.
      - The gating check of each root gate loses the island's 2.6 ns, and a restart at the lost-clock detection
        cycle can change the gate's enable inside its latch window.
      - medium
-     - The gating check is timed. The restart at the detection cycle is exercised at RTL and on the netlist
-       without delays, so a runt from the latch window is not covered.
-     - sign-off slack (clock gating); bench ``stop_restart``
+     - The gating check is timed. A lost level counts only while the clock has had no edge since the monitor
+       armed (LR-2), so the enable changes inside the latch window only when the restart's first edge follows
+       the declaration within the latch's setup time (LR-7).
+     - sign-off slack (clock gating); bench ``lost_clock`` and ``stop_restart`` with the root-gate check
 
 Clock round review
 ------------------
@@ -279,12 +280,12 @@ findings below held. The last column names what covers each one.
        repairs antennas.
      - sign-off routing, antenna and drc
 
-Stop controller ECO review
---------------------------
+Stop controller review
+----------------------
 
-The functional ECO of the stop controller (specification, "Functional ECO: stop controller") was checked against
-the requirements, the clock monitor section and the stop and restart sequence, by reasoning and with the bench.
-The last column names what covers each finding.
+The settle reload of the stop controller (specification, "Clock monitors"), built first as a functional ECO on
+release 1.1's layout, was checked against the requirements, the clock monitor section and the stop and restart
+sequence, by reasoning and with the bench. The last column names what covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +301,7 @@ The last column names what covers each finding.
        after ``stop_ack`` fell, and the lost clock closes the gate of a running clk_tx: output samples are lost.
      - high
      - A held request reloads the settle count, so the acknowledge falls 16 clean edges after the request's fall.
-     - bench ``stop_restart`` with ``+seed=23`` in the ECO's sign-off; seeds 1 to 200 at RTL (runs/r12_eco.rst)
+     - bench ``stop_restart`` with ``+seed=23``; seeds 1 to 200 at RTL (runs/r12_eco.rst)
    * - EC-2
      - Reloading the count on the synchronized request alone would close the gate before the domain's safe
        point, in the middle of a coefficient copy.
@@ -312,24 +313,104 @@ The last column names what covers each finding.
      - The acknowledge now falls at the 19th edge after the request's fall, and checks or an integrator that
        wait for the third edge break.
      - medium
-     - The interface chapter and the integration manual give the new edge; the bench's two placed checks moved
-       to it (``eco/monitor_bench.patch``).
-     - bench ``reset_offsets`` and ``config_offsets`` in the ECO's sign-off
+     - The interface chapter and the integration manual give the new edge, and the bench's two placed checks
+       use it.
+     - bench ``reset_offsets`` and ``config_offsets``
    * - EC-4
      - Five new loads on the stopped flag's net, which also runs to the ``stop_ack`` port and the scan chain,
        raise its slew after rerouting.
      - medium
-     - One buf_1 beside the flip-flop feeds the new cells.
-     - sign-off electrical of the ECO
+     - In the ECO, one buf_1 beside the flip-flop fed the new cells. In the synthesized design the flow buffers
+       the net.
+     - sign-off electrical
    * - EC-5
      - clk_ring declares clk_core lost 0.8 to 1.1 us after its last edge, so a clk_core stop of about 0.61 to
        0.84 us can still be declared lost after the acknowledge fell, and the gate closes for 26 to 35 edges
        while clk_core runs.
      - low
-     - None. clk_core has no output that runs on every edge and its handshakes wait, so it delays the domain's
-       work.
-     - bench ``stop_restart +seed=23 +core_window`` in the ECO's sign-off: 30 clk_core stops of 400 to 900 ns,
-       7 in the window, no update lost (runs/r13_clock_entry.rst)
+     - A declaration after the restart is ignored by clk_core's island (LR-2), so the gate stays open.
+     - bench ``stop_restart +seed=23 +core_window``: 30 clk_core stops of 400 to 900 ns, 12 in the window, no
+       update lost, root-gate check silent
+
+Lost clock, soft reset and capture review
+----------------------------------------
+
+The first three findings below are faults of release 1.2's RTL that its bench did not cover, each shown by a
+failing case at the ports and mended in the RTL of release 1.3. The mends were then given to a reviewer with the
+requirements, the faults and the changed RTL, who worked cases through them edge by edge with a probe simulation
+and found LR-4 to LR-6, before the layout was built. LR-7 and LR-8 are the cases that remain by reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - A ring write while a domain is in soft reset: the transfer had loaded its copy and raised its request when
+       the reset began, so the domain took the words from before the reset and the current ones one transfer
+       later. After CONTROL = 1, RUN = 0x02, CONTROL = 0, clk_core started a visit with RUN.run at 0.
+     - high
+     - A transfer neither loads nor requests while the domain's soft-reset bit is 1, and withdraws a request
+       that is up when the reset begins.
+     - bench ``resets``: RUN, SETTLE and TX_CONFIG written during soft resets
+   * - LR-2
+     - A clk_tx stop just under the detection time: clk_core declared the clock lost after it had restarted,
+       the lost level changed the running root gate's enable inside its latch window in about 1% of such
+       events, and a sample left with ``tx_out_valid`` at 0. The same for clk_core after a requested stop of
+       0.61 to 0.84 us (EC-5).
+     - high
+     - The monitor flips an arm toggle four cycles before it declares a clock lost, and the watched domain
+       counts the lost level only while its clock has had no edge since then.
+     - bench ``lost_clock`` with stops at the detection time and the root-gate check of every run
+   * - LR-3
+     - A writer's clock that stopped without a request while clk_core was stopped: clk_core's monitors do not
+       run then, so pair A was kept across a reference gap of 130 samples and its coefficient set reached the
+       lanes.
+     - high
+     - A capture in progress is abandoned and repeated when clk_core stops, is declared lost, or its monitor
+       armed.
+     - bench ``capture_edges``: clk_tx and clk_orx stopped inside a clk_core stop, set checked bit-exact
+   * - LR-4
+     - A burst of a few edges between the arm toggle and the declaration made the copy equal the toggle
+       without the monitor seeing activity (clk_core: fewer than 16 edges), so the declaration was ignored
+       and a stopped clock's gate stayed open.
+     - high
+     - The copy is echoed back through a synchronizer. A change of the echo restarts the monitor's count, and
+       the toggle flips only once the echo has caught up.
+     - probe simulation: 122 of 400 clk_core bursts failed on the first mend, none on the RTL as built
+       (runs/r14_release_1_3.rst)
+   * - LR-5
+     - A declaration within a register's clock-to-output after the restart's first edge cleared the lost
+       synchronizer through a short pulse of the qualified level while ``closed_q`` stayed 0, so the next
+       edge passed with the output valid at 0.
+     - medium
+     - The gate enable includes the lost synchronizer's output, so the gate and the output valid take the
+       same decision at the next edge.
+     - reasoning and a probe with a 0.3 ns clock-to-output; not in the zero-delay bench
+   * - LR-6
+     - A writer stop inside an unrequested clk_core stop that is shorter than the monitor's arming time (about
+       0.6 us) is not seen, and the capture across it is used.
+     - medium
+     - None. Only clk_core watches the writers; the halted flag covers every clk_core stop that clk_ring
+       arms for.
+     - open (README, weaknesses)
+   * - LR-7
+     - A restart whose first edge follows the declaration within the latch's setup time: the enable falls
+       while the clock is still stopped, but too late for that edge.
+     - low
+     - None. It is the arbitration of any asynchronous stop detector; it needs a stop that ends within a few
+       tenths of a nanosecond of the monitor's decision.
+     - open (README, weaknesses)
+   * - LR-8
+     - A 0.4 ns first pulse after a lost clock ends the qualified level. If it does not also set ``closed_q``,
+       the second edge could pass.
+     - low
+     - The gate enable includes the lost synchronizer's output, which stays 0 for two more edges.
+     - reasoning
 
 Shared clock entry review
 -------------------------

@@ -345,7 +345,8 @@ Initialisation
 The state and weight macros are not reset. A chain is initialised on its first update after reset, and after a
 pair started while ``est_clear`` was 1: that start marks every chain for initialisation and clears the overflow
 flag. An initialising update uses M = 2^29 I (that is, 0.5 I), tau = 2^-6 (P = 32 I) with S = 0, and zero
-weights in place of the macro words, and then writes its results as usual. A pair with no usable sample leaves
+weights in place of the macro words, and then writes its results as usual. Forgetting then applies to them as
+to words read from the macro. A pair with no usable sample leaves
 its chain as it was.
 
 Overflow flag

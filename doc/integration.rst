@@ -209,25 +209,23 @@ domain and must be synchronized by the chip's stop sequencer. The clock may be s
    * - ``stop_ack`` rises
      - at the third edge of the domain's clock after ``stop_req`` rises, if the domain is then at a safe
        point, otherwise at the edge that ends its next safe cycle. The root gate is closed from that edge on.
-   * - ``stop_ack`` falls after a stop longer than the monitor's detection time, ``stop_req`` lowered just
-       after the restart
-     - clk_tx, clk_orx: at the 21st or 22nd edge of the restarted clock, and a waiting coefficient set
-       reaches the lanes at the next edge. clk_core: 36 to 58 edges (0.46 to 0.73 us) after the restart.
-   * - ``stop_ack`` falls after a shorter stop, or when ``stop_req`` is lowered later
-     - frozen design: at the third edge after ``stop_req`` falls, and a waiting coefficient set is copied at the
-       fourth. With the functional ECO of the stop controller: at the 19th edge, and the set is copied at the
-       20th.
+   * - ``stop_ack`` falls
+     - at the 19th edge after ``stop_req`` falls, whatever the length of the stop, and a waiting coefficient set
+       is copied at the 20th. With ``stop_req`` lowered within three edges of the restart that is the 20th to
+       22nd edge of the restarted clock, counting its first edge or a short first pulse as the first (0.31 to
+       0.34 us for clk_tx and clk_orx, 0.24 to 0.27 us for clk_core). The gate passes the next edge.
    * - ``stop_req`` raised while the domain is in reset
      - no acknowledge until the reset ends and the domain reaches its safe point
 
 A short first pulse at the restart never reaches the gated tree, because the gate stays closed until
-``stop_req`` is lowered and, after a stop longer than the monitor's detection time, until 16 clean edges have
-passed.
+``stop_ack`` has fallen.
 
 A clock that stops without a request is detected by a monitor. clk_core watches clk_tx and clk_orx and declares
 either lost 10 to 11 clk_core cycles (about 130 ns) after its last edge. clk_ring watches clk_core and declares
 it lost 0.8 to 1.1 us after its last edge, which RING_STATUS[4] shows. The lost domain's gate closes
-asynchronously, and any capture in that domain is abandoned.
+asynchronously, and any capture in that domain is abandoned. A shorter stop is not detected, and a declaration
+that comes after the clock has restarted leaves the gate open. A returning lost clock passes the gate at its
+21st edge, or its 23rd when it was idle when ``por_n`` rose.
 
 The testbench run ``stop_restart`` stops each of the three domains 20 times at random points while the others
 run: 60 stops in random order, each held for 30 ns to 2 us (one in eight clk_tx stops for 5 to 15 us), half of

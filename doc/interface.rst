@@ -137,6 +137,7 @@ Loopback outputs
 
 ``lb_select`` and ``lb_phase`` change only between captures. After each change the sequencer waits
 ``SETTLE.cycles`` clk_core cycles before it requests a capture. Both are 0 after a reset of ``clk_core``.
+When the sequencer idles they keep the values of its last visit.
 
 Configuration ring
 ------------------
@@ -163,7 +164,7 @@ with ``ring_in_frame`` at 0. A frame of another length is dropped without effect
      - write data, ignored for a read
 
 The frame is taken in the first cycle in which ``ring_in_frame`` is sampled low. It is passed on to
-``ring_out_*`` starting one cycle later, as 32 cycles of ``ring_out_frame`` at 1, with the same write bit and
+``ring_out_*`` starting one cycle later (``ring_out_frame`` rises at the edge after the one that takes the frame), as 32 cycles of ``ring_out_frame`` at 1, with the same write bit and
 address and with the data field replaced by the register's contents after the frame took effect. A read of an
 address with no register returns 0, and a write to it, or to a read-only register, has no effect. Since a frame
 needs 33 cycles to arrive, outgoing frames never overlap. The ring never refuses a frame: a write always
@@ -246,7 +247,8 @@ of reset. Unused bits read as 0.
      - ring
      - 0
      - Read only. [0] STATUS_DATA holds the word that STATUS_SELECT names; [1] a clk_core transfer is pending;
-       [2] a clk_tx transfer is pending; [3] a clk_orx transfer is pending; [4] clk_core is lost.
+       [2] a clk_tx transfer is pending; [3] a clk_orx transfer is pending; [4] clk_core is lost; a soft reset
+       of clk_core does not set it.
 
 The threshold, the magnitude it is compared with, the forgetting exponent's range and the estimator's use of
 ``clear`` are given in the estimator chapter of the specification.
@@ -321,8 +323,8 @@ field is taken in one clk_core cycle.
      - [15:0] updates in the last estimated pair.
    * - 10
      - UPDATE_INTERVAL
-     - [7:0] largest number of clk_core cycles between the starts of two consecutive updates of one pair, since
-       reset.
+     - [7:0] largest number of clk_core cycles between the starts of two consecutive updates of one pair,
+       saturating at 255, since reset.
 
 Other selects return 0.
 
@@ -406,6 +408,9 @@ Where requests meet
        set is lost or merged.
    * - Capture request while a writer is stopped, lost or in reset
      - No pair starts while either writer is not alive. A pair in progress is abandoned and repeated.
+   * - clk_core stopped or declared lost while a pair is captured
+     - The pair is abandoned and repeated once clk_core runs again and both writers are alive, because a writer's
+       clock that stops meanwhile is not seen.
    * - Write port and read port of one capture macro
      - The sequencer never reads a buffer that a capture is writing. A word is read only after both writers
        reported done for its pair.
@@ -418,6 +423,9 @@ Where requests meet
      - The fetch request wakes clk_core.
    * - ``stop_req`` while the domain is in reset
      - No acknowledge until the reset ends and the domain reaches its safe point.
+   * - A reset of the domain during a stop
+     - The stop ends: ``stop_ack`` falls with the reset and the stop no longer holds the gate, which after a clock
+       declared lost still waits for 16 clean edges.
 
 Resets
 ------
@@ -487,22 +495,20 @@ The domain acknowledges at its next safe point: for clk_tx after any coefficient
 at the end of the current estimator update or coefficient-set write, and for clk_orx at once. ``stop_ack``
 rises at the third edge of the domain's clock after ``stop_req`` rises if the domain is then at a safe point,
 and otherwise at the edge that ends its next safe cycle. The root gate is closed from that edge on. A capture
-that a stop interrupts is abandoned and repeated once both writers run again. A coefficient set in flight stays
+that a stop of a writer's clock or of clk_core interrupts is abandoned and repeated once both writers run again. A coefficient set in flight stays
 in the sender's shadow until clk_tx acknowledges it.
 
 A clock that stops without a request is detected by a monitor: clk_core watches clk_tx and clk_orx, and
 clk_ring watches clk_core. The monitor declares the clock lost and closes the domain's root gate
 asynchronously 10 to 11 clk_core cycles (about 130 ns) after the last edge of clk_tx or clk_orx, and 0.8 to
-1.1 us after the last edge of clk_core, whose monitor toggle changes only every 16 edges. When the clock
-returns, the gate reopens only after 16 clean edges, so a short first pulse never reaches the gated tree. Any
-capture in that domain is abandoned. RING_STATUS[4] shows a lost clk_core.
+1.1 us after the last edge of clk_core, whose monitor toggle changes only every 16 edges. A shorter stop is not
+detected, and a declaration that comes after the clock has restarted leaves the gate open. When a lost clock
+returns, the gate passes its 21st edge, counting the first edge after the stop as the first, or its 23rd when the
+clock was idle when ``por_n`` rose, so a short first pulse never reaches the gated tree. Any capture in that
+domain is abandoned. RING_STATUS[4] shows a lost clk_core.
 
-A requested stop that lasts longer than the monitor's detection time is detected in the same way, so the
-16-edge rule also sets the end of the restart. With ``stop_req`` lowered just after the clock restarts,
-``stop_ack`` falls at the 21st or 22nd edge of the restarted clk_tx or clk_orx, and a coefficient set waiting
-in the sender's shadow reaches the lanes at the next edge, the 22nd or 23rd. For clk_core ``stop_ack`` falls 36
-to 58 edges (0.46 to 0.73 us) after the restart. After a shorter stop, or when ``stop_req`` is lowered later,
-``stop_ack`` falls at the third edge after ``stop_req`` falls, and a waiting coefficient set is copied at the
-fourth. With the functional ECO of the stop controller (specification, "Functional ECO: stop controller") it
-falls at the 19th edge after ``stop_req`` falls, and the set is copied at the 20th, so that a monitor that
-declares a short stop lost just after the restart finds the acknowledge still high.
+``stop_ack`` falls at the 19th edge of the domain's clock after ``stop_req`` falls, whatever the length of the
+stop, and a coefficient set waiting in the sender's shadow is copied at the 20th. With ``stop_req`` lowered
+within three edges of the restart, that is the 20th to 22nd edge of the restarted clock, counting its first
+edge or a short first pulse as the first (0.31 to 0.34 us for clk_tx and clk_orx, 0.24 to 0.27 us for
+clk_core). The root gate passes the edge after the one at which ``stop_ack`` falls.

@@ -279,11 +279,13 @@ chain's pair A is captured and aligned. The aligner and the estimator never hold
 
 A capture starts only while clk_core sees both writers alive: running, out of reset, not stopped and with no
 lost clock. The sequencer raises the capture request with the pair, the chain, the length and a new tag, and
-lowers it once both writers have reported done. If either writer reports the capture interrupted, or either
-stops being alive before both are done, the request is lowered and the capture is repeated once both writers
-are alive and idle. An interrupted or abandoned capture is not a rejection.
+lowers it once both writers have reported done. If either writer reports the capture interrupted, either
+stops being alive before both are done, or clk_core itself stops or is declared lost during the capture, the
+request is lowered and the capture is repeated once both writers are alive and idle. clk_core's monitors do not
+run while clk_core is stopped, so a writer's clock that stopped meanwhile would not be seen. An interrupted or abandoned capture is not a rejection.
 
-When RUN.run is 0 or no chain is enabled, the sequencer finishes the visit in progress and then idles. With the
+When RUN.run is 0 or no chain is enabled, the sequencer finishes the visit in progress and then idles. After a
+reset of clk_core the first visit is to the lowest enabled chain. With the
 sequencer idle and the aligner and estimator done, the clk_core root gate closes until a ring transfer or a
 status fetch arrives.
 
@@ -349,12 +351,20 @@ Clock monitors
 
 The island of clk_tx and of clk_orx toggles a flip-flop on every edge, and that of clk_core toggles one every
 16 edges. clk_core synchronizes the clk_tx and clk_orx toggles and declares the clock lost after 8 of its own
-cycles without a change. clk_ring does the same for clk_core after 8 of its cycles. A lost clock clears the
-domain's gate enable asynchronously, which the sdlclkp latch takes while the clock is low. When the toggles
-resume the lost indication is released through a two-stage synchronizer in the lost domain, which then counts
-16 edges of its own clock before the gate may reopen (DR-8). A requested stop that outlasts the monitor's
-detection time is detected in the same way, so its restart waits for the same 16 edges. The resulting delays
-are given with the stop and restart sequence in the interface chapter.
+cycles without a change. clk_ring does the same for clk_core after 8 of its cycles. Four cycles before it
+declares a clock lost, the monitor flips an arm toggle, which a flip-flop of the watched domain's island copies
+at every edge. The domain counts the lost level only while its copy differs from the toggle, that is while its
+clock has had no edge since the toggle flipped, so the lost level clears the gate enable asynchronously only
+while the clock is stopped, and the sdlclkp latch takes it while the clock is low. A declaration that comes
+after the clock has already restarted changes neither the gate enable nor the domain's state. The watching
+domain still treats the clock as lost until it sees the toggle change, so a capture in progress is abandoned.
+
+The first edge after the restart ends the qualified lost level and sets ``closed_q``. The lost synchronizer is
+released by the next two edges, and the domain then counts 16 edges of its own clock before the gate may reopen
+(DR-8). While the domain is stopped and its synchronized stop request is high, the settle count is also held at
+16, so that ``stop_ack`` falls only after 16 clean edges that follow the request's fall. A requested stop that
+outlasts the monitor's detection time is detected in the same way. The resulting delays are given with the stop
+and restart sequence in the interface chapter.
 
 Clock distribution
 ^^^^^^^^^^^^^^^^^^
@@ -732,49 +742,5 @@ load.
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen at commit 1fa0a41, the last change that a sign-off report called for (the estimator's list of
-M words held as a packed array, for the register-name comparison with the netlist). A later change to ``rtl/``
-needs a reason from a report, a review finding or a failing test, and names it in its commit message.
-
-Functional ECO: stop controller
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The testbench's ``stop_restart`` run fails on the frozen RTL with ``+seed=23``: of the seeds 1 to 200, 23, 31,
-77, 166 and 186 fail, all with output samples lost on clk_tx, and every seed passes with the ECO (runs/r12_eco.rst). A clk_tx stop of about 64 ns, shorter than the monitor's detection time, is restarted with a
-0.4 ns first pulse. That pulse and the next edge toggle the monitor flip-flop twice within one clk_core cycle, so
-clk_core sees no change for eight of its cycles and declares clk_tx lost just after the restart. By then
-``stop_req_tx`` is low and ``stop_ack_tx`` has fallen at the third edge, so the lost clock closes the root gate
-of a running domain for about 21 edges, and ``tx_out_valid`` drops.
-
-The fix is a change of the stop controller, made as a functional ECO on the frozen design:
-
-- RTL (``eco/monitor_rtl.patch``): while the domain is stopped and its synchronized request is high, the settle
-  count is loaded with 16, as it is while the clock is lost. The acknowledge therefore falls only after 16 clean
-  edges that follow the request's fall, which is after any lost indication that the stop could still cause.
-  This holds for clk_core, clk_tx and clk_orx alike, since they share the controller.
-- Interface: after a stop shorter than the monitor's detection time, or when ``stop_req`` is lowered later,
-  ``stop_ack`` falls at the 19th edge after ``stop_req`` falls (the third before), and a waiting coefficient
-  set is copied at the 20th. After a longer stop the timing is the frozen design's.
-- Bench (``eco/monitor_bench.patch``): the two checks that placed resets against the acknowledge's fall at the
-  third edge place them at the 19th. The ECO's bench runs ``stop_restart`` with ``+seed=23`` in place of
-  ``+seed=3``, followed by 30 clk_core stops of 400 to 900 ns (``+core_window``) that aim at clk_ring's
-  detection time.
-- Layout (``eco/monitor.tcl``): on the frozen routed database, one new cell stands before the D input of each
-  settle-count flip-flop, an a21o for bit 4 and an a21boi for bits 0 to 3, whose inputs are the stopped flag,
-  the synchronized request and the frozen logic's next state. The stopped flag reaches them through a new buf_1
-  beside its flip-flop, because that flip-flop's net also runs to the ``stop_ack`` port and the scan chain. That
-  is 18 cells in the three islands. They are legalized beside their flip-flops with every other cell locked,
-  only the nets whose pins changed are routed again, and antennas are repaired in a session of their own.
-- Sign-off (``signoff/txiq_eco.toml``): the same limits and shared settings as the frozen design, the patched RTL
-  and bench, the patched RTL synthesized for the equivalence check, and a [frozen] table against the frozen
-  ``6_final.odb`` that keeps ports, pins, outline, clock tree and placement. Its targets: at most 23 cells added
-  (18 and at most five antenna diodes), none removed and none moved. ``make signoff-eco`` runs it, then the scan
-  shift and four-state checks on the ECO's netlist. The clock tree is frozen, so the clock-skew figures of the
-  frozen design stand.
-
-A weakness that the change leaves: clk_ring declares clk_core lost 0.8 to 1.1 us after its last edge, and
-clk_core's monitor toggle changes only every 16 edges. A clk_core stop of about 0.61 to 0.84 us can therefore
-still be declared lost after its acknowledge fell at the 19th edge, and clk_core's root gate then closes for 26
-to 35 edges while the domain runs. clk_core has no output that runs on every edge, and its handshakes wait, so
-the pause delays the domain's work. The ECO's bench aims stops at that window and checks that no update is lost
-(runs/r13_clock_entry.rst).
+The RTL is frozen at commit bb02736. A later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, and names it in its commit message.

@@ -1,7 +1,7 @@
-# functional ECO of the stop controller (doc/specification.rst, "Functional ECO: stop controller")
-# The frozen design's RTL, bench and flow stay as they are, and make rebuilds its database. The ECO patches a copy
-# of the RTL and the bench, synthesizes the patched RTL for the equivalence check, edits the frozen routed
-# database by script and has a sign-off configuration of its own (signoff/txiq_eco.toml).
+# functional ECO of the stop controller on release 1.2's frozen design, built by make signoff-eco at commit 7bdee92
+# Its RTL change is part of rtl/ since commit 7f8e855, so the Makefile no longer includes this file. At 7bdee92 the
+# ECO patches a copy of the RTL and the bench, synthesizes the patched RTL for the equivalence check, edits the
+# frozen routed database by script and has a sign-off configuration of its own (signoff/txiq_eco.toml).
 ECO = build/eco
 ECO_SRC = $(ECO)/src
 ECO_RESULTS = $(WORK_HOME)/results/sky130hd/txiq/eco

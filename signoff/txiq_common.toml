@@ -40,6 +40,11 @@ scheme = "synchroniser"
 from = ["stop_req_core", "stop_req_tx", "stop_req_orx"]
 reason = "outside pins, asynchronous by the specification"
 
+# the root gates' cell, with a check that its enable changes only in the time step of a rising clock edge or while
+# the clock is stopped
+[sim]
+models = ["tb/sky130_fd_sc_hd__sdlclkp_4.sv"]
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"

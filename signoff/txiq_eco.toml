@@ -1,7 +1,7 @@
-# Functional ECO of the stop controller on the frozen design (doc/specification.rst, "Functional ECO: stop
-# controller"): the same limits and shared settings as signoff/txiq.toml, the patched RTL and bench from
-# build/eco (made by mk/eco.mk from eco/*.patch), the patched RTL synthesized for the equivalence check, and the
-# ECO's database and GDS.
+# Functional ECO of the stop controller on release 1.2's frozen design, run by make signoff-eco at commit 7bdee92:
+# the same limits and shared settings as signoff/txiq.toml, the patched RTL and bench from build/eco (made by
+# mk/eco.mk from eco/*.patch), the patched RTL synthesized for the equivalence check, and the ECO's database and
+# GDS. The ECO's RTL change is part of rtl/ since commit 7f8e855, so nothing builds this configuration now.
 include = ["signoff/txiq.limits.toml", "signoff/txiq_crossings.toml", "signoff/txiq_common.toml"]
 design = "build/eco/design.json"
 patience = 4

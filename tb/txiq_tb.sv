@@ -1092,6 +1092,8 @@ module txiq_tb;
 
   `include "txiq_tb_control.svh"
   `include "txiq_tb_estimator.svh"
+  `include "txiq_tb_gaps.svh"
   `include "txiq_tb_runs.svh"
+  `include "txiq_tb_restarts.svh"
 
 endmodule
