@@ -1,15 +1,19 @@
 name,figure,value
+txiq,bench_core_stop_cycles,39061
+txiq,bench_core_stop_met_transfers,1
+txiq,bench_core_stop_transfers,25
+txiq,bench_core_stop_window,12
 txiq,bench_idle_end_ns,294500
 txiq,bench_idle_start_ns,215201
 txiq,bench_image_rejection_chain0_centi_db,5698
 txiq,bench_image_rejection_chain1_centi_db,6001
 txiq,bench_load_end_ns,540507
 txiq,bench_load_start_ns,202507
-txiq,bench_stop_cycles,43679
+txiq,bench_stop_cycles,45922
 txiq,bench_stop_met_transfers,13
 txiq,bench_stop_met_transfers_core,4
-txiq,bench_stop_met_transfers_orx,5
-txiq,bench_stop_met_transfers_tx,4
+txiq,bench_stop_met_transfers_orx,4
+txiq,bench_stop_met_transfers_tx,5
 txiq,bench_stop_transfers,5
 txiq,bench_update_cycles,52
 txiq,cell_area_um2,462440
