@@ -113,5 +113,5 @@ reason = "lost-clock clear of the gate enable, counted only while the watched cl
 [[crossing]]
 scheme = "other"
 from = ["u_core_control.g_monitor[*].g_used.arm_q", "u_ring_control.g_monitor[0].g_used.arm_q"]
-to = ["u_tx_control.g_gated.arm_seen_q", "u_orx_control.g_gated.arm_seen_q", "u_core_control.g_gated.arm_seen_q"]
+to = ["u_tx_control.arm_echo", "u_orx_control.arm_echo", "u_core_control.arm_echo"]
 reason = "monitor's arm toggle, copied by one flop of the watched domain; it changes only while the lost level is low and the copy only qualifies that level, so a late or unsettled copy has no effect"
