@@ -19,7 +19,7 @@ txiq,bench_update_cycles,52
 txiq,cell_area_um2,462440
 txiq,core_area_um2,4.13329e+06
 txiq,die_area_um2,4.20163e+06
-txiq,excepted_endpoints,873
+txiq,excepted_endpoints,901
 txiq,exceptions,35
 txiq,hold_slack_ns,0.061795
 txiq,max_delays_ns,43.401
