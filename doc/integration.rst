@@ -1,32 +1,20 @@
 Integration
 ===========
 
-``txiq`` is delivered as one flat hard block in sky130hd, 2,413.16 x 1,740.80 um, with a single supply pair
+``txiq`` is delivered as one flat hard block in sky130hd, 2,413.62 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. Release 1.2 passes the ``signoff``
-command and is not signed off: the clock insertion delay limit is missed in shift mode at ss (Open items). The
-figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as run M's; ``make signoff``
-on a clean clone of the release commit (run V, runs/r12_eco.rst) gave the same sign-off figures. The floorplan
-fixes the pins, so their positions are the same in every run from M to V.
+met5, so the block is an obstruction on every layer up to met5. Release 1.3 is not signed off: the clock
+insertion delay limit is missed in shift mode at ss, and in func mode at ss for clk_core and clk_tx by 0.065 and
+0.021 ns (Open items). The figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as
+another run's. Release 1.3 (run AA, runs/r14_release_1_3.rst) was synthesized and laid out again from the mended
+RTL with the same floorplan, so names, sides and layers of the pins stand and their positions move only with the
+die size (0.46 um wider than run X's), while every other view must replace release 1.2's.
 
-The functional ECO of the stop controller (specification, "Functional ECO: stop controller") is built by ``make
-signoff-eco`` on the release's database. For the chip it changes only the timing of ``stop_ack`` after a stop
-(Stop and restart, below): ``stop_ack`` falls at the 19th edge after ``stop_req`` falls instead of the third. Its
-pins, outline, clock tree and placed cells are those of the release, which its sign-off's [frozen] check
-confirms, so the LEF abstract and the pin positions stand. Its GDS, netlists, Liberty models and SPEF are written
-into ``build/eco/views`` and replace the release's, because the netlist gains 18 cells.
-
-Release 1.2 keeps the frozen design's files of release 1.1, so the outline, pin positions, clock pins and stop
-sequence stand. Its clean build (run X, runs/r13_clock_entry.rst) routed the same placement differently, so its
-views must replace release 1.1's. Their mean clock arrivals at ss differ by at most 0.015 ns (clk_tx 2.948 ns
-against 2.963 ns; clk_core 2.988, clk_orx 2.400, clk_ring 1.846 ns), and at ff by at most 0.012 ns (clk_tx 1.079
-ns). The skew of clk_tx at ss is 0.770 ns in that build, against the block's 0.6 ns limit, with its reference
-macros early. A shared clock entry,
-which would have moved clk_tx and clk_orx to the north edge beside clk_core and clk_scan, was budgeted and not
-built (runs/r13_clock_entry.rst). The ECO's bench gained stops of clk_core aimed at clk_ring's detection time.
-After such a stop, clk_core's root gate can close for 26 to 35 edges after ``stop_ack_core`` fell, which delays
-the domain's work and loses nothing.
+Release 1.3 changes what the chip sees at the ports in three ways. ``stop_ack`` falls at the 19th edge after
+``stop_req`` falls, whatever the length of the stop. A clock lost without a request passes the gate again at its
+21st edge. A capture that a clk_core stop interrupts is repeated, so an estimation pass can take a pair longer.
+Words written to the ring during a soft reset are the ones the domain runs with when the reset ends.
 
 Outline and pins
 ----------------
@@ -233,8 +221,9 @@ them restarted with a 0.4 ns first pulse, within 50,000 clk_core cycles and with
 transfers. Twelve more stops are aimed at the four phases of a coefficient transfer (request rising, request
 held, acknowledge, release) in each domain. It passed at RTL and on both netlists of run U, with 43,679 clk_core
 cycles for the 60 random stops, 5 transfers, 13 stops that met a transfer (clk_core 4, clk_tx 4, clk_orx 5) and no
-mismatch against the model. With seed 23 it fails on the frozen RTL (Open items); the functional ECO of the stop
-controller (specification, "Functional ECO: stop controller") mends that, and its bench runs seed 23. Every clock in the testbench stops in its low phase. A clock stopped high was not
+mismatch against the model. The bench runs it with seed 23, in which a clk_tx stop of about 64 ns restarts with a
+0.4 ns pulse, and continues it with 30 clk_core stops of 400 to 900 ns aimed at clk_ring's detection time.
+Every clock in the testbench stops in its low phase. A clock stopped high was not
 simulated, so the chip should stop each clock low. The run ``lost_clock`` stops each clock without a request.
 
 Resets
@@ -543,22 +532,17 @@ of the Clocks table.
 Open items
 ----------
 
-At the time of writing, the pending list (``signoff/pending``) holds two items, with their figures and causes.
-Every check of the ``signoff`` command passes, and the block is not signed off: the specification's sign-off
-asks for the project's own scripts to pass as well, and ``make clock-skew`` fails in shift mode at ss.
+At the time of writing, the pending list (``signoff/pending``) holds one item, with its figures and causes. The
+block is not signed off: the specification's sign-off asks for the project's own scripts to pass as well, and
+``make clock-skew`` fails.
 
-- ``skew-insertion``: in release 1.2's build (run X), insertion delay in shift mode at ss 4.539 ns against
-  3.5 ns and skew 0.770 ns against 0.6 ns, and the skew of clk_tx in func mode at ss 0.770 ns, with the kit-rule
-  ss extraction; every limit at ff is met. Release 1.1's build met func mode and had 4.431 and 0.424 ns in shift
-  mode. In shift mode this concerns the scan clock only: the scan ports are timed against clk_scan's mean
-  arrival, and shift runs at 25 MHz. In func mode the block's own sign-off timing, which uses the built tree,
-  passes.
-- ``stop-short-restart``: a clk_tx stop of 81 to 102 ns without edges whose restart begins with a pulse shorter
-  than one clk_core period can be taken for a lost clock after ``stop_ack_tx`` has fallen, and the root gate then
-  closes for about 21 clk_tx edges. The chip should restart clk_tx without a runt pulse, or hold ``stop_req_tx``
-  for more than 130 ns, until the clock monitor is changed.
+- ``skew-insertion``: in release 1.3's build (run AA), insertion delay in shift mode at ss 4.649 ns against
+  3.5 ns with a skew of 0.603 ns against 0.6 ns, and in func mode at ss 3.565 ns for clk_core and 3.521 ns for
+  clk_tx against 3.5 ns (skews 0.564 and 0.485 ns), with the kit-rule ss extraction; every limit at ff is met.
+  In shift mode this concerns the scan clock only: the scan ports are timed against clk_scan's mean arrival,
+  and shift runs at 25 MHz. In func mode the block's own sign-off timing, which uses the built tree, passes.
 
-Changes from release 1.0 that concern the chip: the clock pins and all other pins are where they were, the views
-are rebuilt from run U, and the mean arrivals at ss of clk_core and clk_tx are 0.23 and 0.04 ns earlier (Clocks), so the chip's registers
-facing those ports must be balanced to the new values. The hold margin on the ``tx_in_data`` inputs at ff is small
-(+0.042 ns in func mode on ``tx_in_data[34]``).
+Weaknesses that the chip should know of: a writer's clock that stops inside an unrequested clk_core stop shorter
+than about 0.6 us is not seen, and a capture across it is used; a restart whose first edge comes within the gate
+latch's setup time after a lost-clock declaration is an arbitration that no stop detector avoids. The hold
+margin on the ``tx_in_data`` inputs at ff is small (run AA: see the README).

@@ -39,7 +39,8 @@ Size
 The planned size is about 49,000 standard cells after synthesis, with six SRAM macros. The first plan gave
 about 37,000, from the estimates in the last column below. At ``IMAGE_TAPS`` = 1 the lanes come in under their
 estimate, but the estimator needs about 21,000 cells against 8,500, for the reasons below, so the plan is
-corrected to the synthesized count of the frozen RTL, 49,157 cells. The counts are from the synthesis of run M,
+corrected to the synthesized count of release 1.1's RTL, 49,157 cells (49,113 for the RTL of release 1.3, run
+AA). The counts are from the synthesis of run M,
 taken from Yosys's statistics of the design hierarchy in the flow's synthesis report (``synth_stat.txt``). Each
 unit is counted with its submodules and the wrappers of its macros (the read register).
 
@@ -504,8 +505,8 @@ is held stable while it crosses. Each crossing signal enters its receiving domai
      - through the macros, read only after done
    * - clk_tx, clk_orx, clk_core
      - clk_core, clk_ring
-     - clock monitor toggles
-     - synchronized; the lost level clears the gate enable asynchronously
+     - clock monitor toggles, arm toggle and its echo
+     - synchronized; the arm toggle is copied by one flop; the lost level clears the gate enable asynchronously
    * - ring bits, ``por_n``
      - each domain
      - resets
@@ -543,7 +544,8 @@ same way against the clock that receives them.
      - 12.658
      - cut
      - Configuration words and STATUS_SELECT, held while their requests cross through ``txiq_sync``. The
-       CONTROL soft reset and the lost-clock clear of clk_core, which assert asynchronously.
+       CONTROL soft reset and the lost-clock clear of clk_core, which assert asynchronously. The monitor's arm
+       toggle, which one flop of clk_core's island copies and which changes only while the lost level is low.
    * - clk_ring
      - clk_tx
      - 16.276
@@ -559,7 +561,7 @@ same way against the clock that receives them.
      - 12.658
      - cut
      - The status word, held while its acknowledge crosses through ``txiq_sync``. The configuration
-       acknowledge and the clk_core monitor toggle, each into a ``txiq_sync``.
+       acknowledge, the clk_core monitor toggle and the echo of the arm toggle, each into a ``txiq_sync``.
    * - clk_tx
      - clk_ring
      - 16.276
@@ -575,25 +577,27 @@ same way against the clock that receives them.
      - 12.658
      - cut
      - The coefficient set in the sender's shadow and the capture parameters, held while their requests
-       cross through ``txiq_sync``. The lost-clock clear of clk_tx, which asserts asynchronously.
+       cross through ``txiq_sync``. The lost-clock clear of clk_tx, which asserts asynchronously, and the arm
+       toggle, copied by one flop while the lost level is low.
    * - clk_core
      - clk_orx
      - 12.658
      - cut
      - The capture parameters, held while the capture request crosses through ``txiq_sync``. The lost-clock
-       clear of clk_orx, which asserts asynchronously.
+       clear of clk_orx, which asserts asynchronously, and the arm toggle, copied by one flop while the lost
+       level is low.
    * - clk_tx
      - clk_core
      - 12.658
      - cut
-     - Capture done and interrupted, the writer's running level, the coefficient acknowledge and the clk_tx
-       monitor toggle, each into a ``txiq_sync``.
+     - Capture done and interrupted, the writer's running level, the coefficient acknowledge, the clk_tx
+       monitor toggle and the echo of the arm toggle, each into a ``txiq_sync``.
    * - clk_orx
      - clk_core
      - 12.658
      - cut
-     - Capture done and interrupted, the writer's running level and the clk_orx monitor toggle, each into a
-       ``txiq_sync``.
+     - Capture done and interrupted, the writer's running level, the clk_orx monitor toggle and the echo of the
+       arm toggle, each into a ``txiq_sync``.
    * - ``stop_req_core``
      - clk_core
      - 12.658

@@ -281,3 +281,14 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers; electrical failed
      - 2,404 x 1,719
      - r13
+   * - AA
+     - release 1.3: the mended RTL from synthesis to GDS in a clone of bb02736, the clock round kept at its best
+       measured database (b2870df), sign-off, own scripts and views
+     - +0.194
+     - +3.028
+     - 0
+     - +0.062
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,404 x 1,719
+     - r14
