@@ -72,6 +72,7 @@ $(VIEWS_OUT)/txiq_%.lib: $(VIEWS_OUT)/inputs.txt scripts/views_liberty.tcl $(CON
 
 # the check must reject an abstract with one pin on the wrong side and one on the wrong layer, models in the wrong
 # order of corners and a scan chain list one register short
+# The moved pin's place is fixed in the case file, so on a die wider than run U's it lies inside the outline.
 views-bad: $(VIEWS_OUT)/txiq_scan_chains.txt $(VIEWS_LAYOUT) $(VIEWS_TIMING)
 	mkdir -p $(VIEWS_BAD)
 	sed '2d' $(VIEWS_OUT)/txiq_scan_chains.txt > $(VIEWS_BAD)/txiq_scan_chains.txt
@@ -84,7 +85,7 @@ views-bad: $(VIEWS_OUT)/txiq_scan_chains.txt $(VIEWS_LAYOUT) $(VIEWS_TIMING)
 		TXIQ_CORNERS="ff_n40C_1v95 ss_100C_1v60" $(VIEWS_OPENROAD) scripts/views_check.tcl > $(VIEWS_BAD)/check.log 2>&1; then \
 		echo "views_check.tcl accepted moved pins, swapped corners and a short chain"; exit 1; \
 	fi
-	grep -q '^FAIL lef: tx_in_valid on met3 E, database met3 W$$' $(VIEWS_BAD)/check.log
+	grep -qE '^FAIL lef: tx_in_valid on met3 (E|inside), database met3 W$$' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL lef: orx_in_valid on met3 S, database met2 S$$' $(VIEWS_BAD)/check.log
 	grep -q '^FAIL liberty: [0-9]* of [0-9]* clock-to-output tables at ss_100C_1v60 are not below ff_n40C_1v95' \
 		$(VIEWS_BAD)/check.log
