@@ -102,25 +102,25 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
      - system PLL
      - north, x = 1,680.6
      - 0.38 / 0.05
-     - 2.983 / 1.656 / 1.104
+     - 3.233 / 1.795 / 1.195
    * - clk_tx
      - 16.276
      - converter interface, stops with the carrier
      - west, y = 868.7
      - 0.49 / 0.05
-     - 2.963 / 1.639 / 1.091
+     - 3.146 / 1.748 / 1.146
    * - clk_orx
      - 16.276
      - observation converter
      - south, x = 937.2
      - 0.49 / 0.05
-     - 2.402 / 1.324 / 0.882
+     - 2.382 / 1.312 / 0.874
    * - clk_ring
      - 100
      - configuration ring
      - north, x = 2,299.8
      - 3.0 / 0.05
-     - 1.848 / 1.063 / 0.718
+     - 2.174 / 1.255 / 0.832
    * - clk_scan
      - 40
      - test pin, shift only
@@ -131,7 +131,7 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
 With the trees propagated, the uncertainty is the margin left for the jitter of the clock at the pin. Every
 clock is defined with a 50% duty cycle and no distortion is budgeted. The constraints assume that a
 sky130_fd_sc_hd__clkbuf_8 drives each clock pin. The mean arrival is the mean clock latency at the domain's
-registers, measured from an ideal edge at the pin by ``make views`` on run U with sign-off's extraction. It is
+registers, measured from an ideal edge at the pin by ``make views`` on run AA with sign-off's extraction. It is
 the reference of every port budget below.
 
 Root gates and stopped clocks
@@ -526,8 +526,9 @@ short. ``make signoff`` builds both.
 The models cover func mode only. Shift-mode timing at the chip level uses the netlist, the extraction and
 ``txiq_shift.sdc``.
 
-``make views`` on run U with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are those
-of the Clocks table.
+``make views`` on run AA with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are
+those of the Clocks table, from 0.02 ns earlier (clk_orx) to 0.33 ns later (clk_ring) at ss than release 1.1's (run U), so the chip's registers facing
+the block's ports must be balanced to the new values.
 
 Open items
 ----------
@@ -544,5 +545,5 @@ block is not signed off: the specification's sign-off asks for the project's own
 
 Weaknesses that the chip should know of: a writer's clock that stops inside an unrequested clk_core stop shorter
 than about 0.6 us is not seen, and a capture across it is used; a restart whose first edge comes within the gate
-latch's setup time after a lost-clock declaration is an arbitration that no stop detector avoids. The hold
-margin on the ``tx_in_data`` inputs at ff is small (run AA: see the README).
+latch's setup time after a lost-clock declaration is an arbitration that no stop detector avoids. Hold at ff is met
+with small margins (+0.062 ns worst, +0.073 ns in clk_tx, run AA).

@@ -108,3 +108,33 @@ clone passed every item and renewed the design's rows of ``runs/signoff.csv``: s
 (``scripts/worst_paths.tcl``, func mode, kit-rule extraction): setup at ss clk_core +0.194, clk_tx +3.028,
 clk_orx +5.983, clk_ring +51.49 ns; hold at ff clk_core +0.062, clk_tx +0.073, clk_orx +0.175, clk_ring +0.158
 ns.
+
+Sign-off
+--------
+
+``make signoff`` in the same clone at 01fd1a1 rebuilt nothing (content stamps) and ran the whole sign-off: 28
+checks passed, and two failed. Crossings listed three crossings as unlisted and one entry as matching nothing::
+
+    fail unlisted/func: 3 crossings with no [[crossing]] entry: u_core_control.g_monitor[0].g_used.arm_q
+    (clk_core) to u_tx_control.arm_echo (clk_tx), ...
+
+The entry named the arm toggle's destination by its register, ``g_gated.arm_seen_q``, while the checker names
+it by the island output that the register drives, ``arm_echo``. 55fb4b5 names it so, and ``--only crossings``
+then passed 22 of 22. The record failed on one row, ``excepted_endpoints`` 901 against 873, which the earlier
+``--record`` run had not renewed because it left out the exceptions check; the arm toggles and their echoes add
+the endpoints. A full ``signoff run`` at 55fb4b5 failed only that row, and ``--only exceptions --record``
+renewed it in 794fe72.
+
+The same ``make signoff`` ran the own scripts: scan shift passed (4,815 registers in nine chains), four-state
+passed, utilization passed (46.7% at the start, 49.0% final), idle power passed (3.1% of the workload at tt,
+4.1% at ss), ``make clock-skew`` failed as above, and each script's failing case failed. ``make views`` ended in
+VIEWS PASS with mean arrivals at ss of clk_core 3.233, clk_tx 3.146, clk_orx 2.382 and clk_ring 2.174 ns.
+``make views-bad`` stopped, because the case's moved ``tx_in_valid`` pin, at a fixed place, now lies inside the
+0.46 um wider die, and the check reported it as ``on met3 inside`` rather than ``on met3 E``. The check rejected
+the case; 74dfd3a accepts either line, and ``make views-bad`` then passed in the same clone.
+
+The final ``signoff run signoff/txiq.toml`` at 794fe72 in the same clone gave SIGNOFF PASS with 30 checks:
+crossings 22 of 22, bench 19 of 19, gatesim 24 of 24, coverage (lines 98.2%, branches 97.5%), mutants (27 of
+30 and 16 of 20), equivalence, rtl, slack 42 of 42, clocks (clock-pin slew at tt 147.2 ps), electrical, drc,
+lvs, antenna, IR drop 0.21% (3.71 mV), power 65.92 mW (estimate) and the record, 32 figures within 2%.
+``--release`` was not run, because ``make clock-skew`` fails and ``skew-insertion`` is open.
