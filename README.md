@@ -164,5 +164,6 @@ It runs the model checks, the unit benches, `signoff run signoff/txiq.toml --onl
 sign-off's mutants, the flow through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
 steps that passed. A clean clone of 70b71eb with an empty HOME ran `.ci/run` in 45 minutes, beside two sign-off
-runs on the same machine: "ci: 6 of 6 steps passed". The commits after it change only the sign-off configuration's
-crossing list, the sign-off record, the views' failing case, the run records and the documents.
+runs on the same machine: "ci: 6 of 6 steps passed", and so did a clean clone of e87c64f, in 47 minutes. The
+commits after it change only the sign-off configuration's crossing list, the sign-off record, the views' failing
+case, the run records and the documents.
