@@ -165,5 +165,5 @@ sign-off's mutants, the flow through global placement with its checks, `signoff 
 database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
 steps that passed. A clean clone of 70b71eb with an empty HOME ran `.ci/run` in 45 minutes, beside two sign-off
 runs on the same machine: "ci: 6 of 6 steps passed", and so did a clean clone of e87c64f, in 47 minutes. The
-commits after it change only the sign-off configuration's crossing list, the sign-off record, the views' failing
-case, the run records and the documents.
+commits after it change only the views' failing case, which CI does not run, the run record, the integration manual
+and this README.
