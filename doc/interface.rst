@@ -410,7 +410,8 @@ Where requests meet
      - No pair starts while either writer is not alive. A pair in progress is abandoned and repeated.
    * - clk_core stopped or declared lost while a pair is captured
      - The pair is abandoned and repeated once clk_core runs again and both writers are alive, because a writer's
-       clock that stops meanwhile is not seen.
+       clock that stops meanwhile is not seen. A writer's clock that stops inside an unrequested clk_core stop
+       shorter than clk_ring's arming time (about 0.6 us) is not seen, and the capture across it is used.
    * - Write port and read port of one capture macro
      - The sequencer never reads a buffer that a capture is writing. A word is read only after both writers
        reported done for its pair.
