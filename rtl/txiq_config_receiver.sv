@@ -10,11 +10,13 @@ module txiq_config_receiver #(
   output logic             ack,
 
   output logic [WIDTH-1:0] words,
+  output logic             taken,
   output logic             busy
 );
 
   logic             req_seen;
   logic             ack_q;
+  logic             taken_q;
   logic [WIDTH-1:0] words_q;
 
   // the request is seen on the free clock so that it can open an idle root gate
@@ -28,10 +30,12 @@ module txiq_config_receiver #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q   <= 1'b0;
+      taken_q <= 1'b0;
       words_q <= '0;
     end else begin
       ack_q <= req_seen;
       if (req_seen && !ack_q) begin
+        taken_q <= 1'b1;
         words_q <= held;
       end
     end
@@ -39,6 +43,7 @@ module txiq_config_receiver #(
 
   assign ack   = ack_q;
   assign words = words_q;
+  assign taken = taken_q;
   assign busy  = req_seen | ack_q;
 
 endmodule

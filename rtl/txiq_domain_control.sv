@@ -11,6 +11,7 @@ module txiq_domain_control #(
   input  logic       scan_en,
   input  logic       por_n,
   input  logic       soft_reset,
+  input  logic       configured,
 
   input  logic       stop_req,
   output logic       stop_ack,
@@ -31,6 +32,7 @@ module txiq_domain_control #(
 
   output logic       clk_free,
   output logic       clk_gated,
+  output logic       receiver_rst_n,
   output logic       rst_n,
   output logic       gate_resumed,
   output logic       halted,
@@ -150,6 +152,7 @@ module txiq_domain_control #(
 
   if (GATED) begin : g_gated
     logic       domain_reset_n;
+    logic       configured_q;
     logic       arm_seen_q;
     logic       arm_seen_previous_q;
     logic       arm_seen_older_q;
@@ -176,8 +179,20 @@ module txiq_domain_control #(
       .clk        (clk_free),
       .reset_n_in (domain_reset_n),
       .test_mode  (test_mode),
-      .reset_n    (rst_n)
+      .reset_n    (receiver_rst_n)
     );
+
+    // the receiver of the configuration words leaves reset first, and the rest of the domain at the edge after the
+    // receiver has taken the transfer that follows the reset, so the domain never runs with the words' reset values
+    always_ff @(posedge clk_free or negedge receiver_rst_n) begin
+      if (!receiver_rst_n) begin
+        configured_q <= 1'b0;
+      end else begin
+        configured_q <= configured;
+      end
+    end
+
+    assign rst_n = configured_q | test_mode;
 
     txiq_reset_sync u_island_reset_sync (
       .clk        (clk_free),
@@ -340,15 +355,16 @@ module txiq_domain_control #(
       .reset_n    (rst_n)
     );
 
-    assign island_rst_n  = rst_n;
-    assign unused_inputs = soft_reset ^ stop_req ^ safe ^ busy ^ lost ^ lost_arm ^ lane_valid ^ scan_en;
-    assign arm_echo      = 1'b0;
-    assign clk_gated     = clk_free;
-    assign stop_ack      = 1'b0;
-    assign gate_resumed  = 1'b0;
-    assign halted        = 1'b0;
-    assign alive         = 1'b1;
-    assign out_valid     = 1'b0;
+    assign island_rst_n   = rst_n;
+    assign receiver_rst_n = rst_n;
+    assign unused_inputs  = soft_reset ^ configured ^ stop_req ^ safe ^ busy ^ lost ^ lost_arm ^ lane_valid ^ scan_en;
+    assign arm_echo       = 1'b0;
+    assign clk_gated      = clk_free;
+    assign stop_ack       = 1'b0;
+    assign gate_resumed   = 1'b0;
+    assign halted         = 1'b0;
+    assign alive          = 1'b1;
+    assign out_valid      = 1'b0;
   end
 
 endmodule

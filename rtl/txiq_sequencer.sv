@@ -4,11 +4,13 @@ module txiq_sequencer #(
 ) (
   input  logic                 clk_free,
   input  logic                 clk,
+  input  logic                 receiver_rst_n,
   input  logic                 rst_n,
 
   input  logic                 config_req,
   input  logic [70:0]          config_held,
   output logic                 config_ack,
+  output logic                 configured,
 
   input  logic                 status_req,
   input  logic [5:0]           status_select,
@@ -150,11 +152,12 @@ module txiq_sequencer #(
   ) u_config_receiver (
     .clk_free (clk_free),
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (receiver_rst_n),
     .req      (config_req),
     .held     (config_held),
     .ack      (config_ack),
     .words    (received),
+    .taken    (configured),
     .busy     (receiver_busy)
   );
 
