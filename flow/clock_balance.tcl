@@ -110,6 +110,30 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# loads of the root gates beside them
+# A root gate is an sdlclkp_4, much weaker than the clkbuf_16 cells that it drives. In run AA clk_tx's root gate
+# drove its two loads 144 and 209 um away and took 0.65 ns at ss with an output slew of 0.46 ns, and the register
+# tree's first buffer took 0.69 ns behind that slew. Each buffer on a root gate's output is placed beside the gate,
+# so that the buffers drive the wires.
+foreach domain {core tx orx} {
+  set gate [$block findInst u_${domain}_control/g_gated.u_root_gate/u_cell]
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth] + 460}]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match *clkbuf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock balance: %s moved %.0f um to the %s root gate" [$inst getName] \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / 1000.0}] $domain]
+    set x [expr {$x + [[$inst getMaster] getWidth] + 460}]
+  }
+}
+estimate_parasitics -placement
+
 # leaf buffers beside their registers
 # Where macros stand between a branch point and its registers, the tree builder leaves the leaf buffer at the
 # branch point and the leaf net runs 700 um to its registers (run L: 268 ps of clock slew at tt on the ORX input
@@ -172,7 +196,10 @@ estimate_parasitics -placement
 # tree, which only repeats the gate's output, counts as one of them. Every sink's natural arrival is its arrival
 # less the delay buffers on its path. The target of a domain is the latest mean natural arrival over the
 # groups of sinks that share their delay buffers. Each chain, from the root down, loses the buffers that bring the
-# earliest group below it closest to that target.
+# earliest group below it to no more than 0.05 ns over that target. Rounded to the nearest, clk_core's register
+# tree kept a delay buffer of 0.32 ns in run AA and ended 0.11 ns over the target, above the insertion limit. A
+# chain on a root gate keeps its first buffer where the chain's loads lie over 150 um from the gate, since the gate
+# would otherwise drive that wire and slow every branch below it (0.49 ns on clk_orx's registers in a trial).
 proc tree_sinks {net path} {
   set sinks {}
   if {$net eq "NULL"} {
@@ -278,7 +305,18 @@ foreach domain {core tx orx ring} {
     }
     set excess [expr {[tcl::mathfunc::min {*}[natural_groups $below $chain]] - $target}]
     set step [expr {([pin_arrival [lindex $insts end] X] - [pin_arrival [lindex $insts 0] A]) / [llength $insts]}]
-    set count [expr {$step > 0 ? min([llength $insts], max(0, int(round($excess / $step)))) : 0}]
+    set most [llength $insts]
+    set upper [[[[lindex $insts 0] findITerm A] getNet] getFirstOutput]
+    if {$upper ne "NULL" && [string match *sdlclkp* [[[$upper getInst] getMaster] getName]]} {
+      lassign [[$upper getInst] getLocation] gate_x gate_y
+      foreach iterm [[[lindex $insts end] findITerm X] getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {[$iterm isInputSignal] && abs($load_x - $gate_x) + abs($load_y - $gate_y) > 150000} {
+          set most [expr {[llength $insts] - 1}]
+        }
+      }
+    }
+    set count [expr {$step > 0 ? min($most, max(0, int(ceil(($excess - 0.05) / $step)))) : 0}]
     foreach inst [lrange $insts end-[expr {$count - 1}] end] {
       if {$count > 0} {
         bypass $inst

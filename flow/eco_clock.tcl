@@ -171,8 +171,28 @@ proc movable {hop} {
     return 0
   }
   set master [[[$::block findInst $load] getMaster] getName]
-  return [expr {($pin eq "A" && [is_buffer $master]) || ($pin eq "CLK" && [string match *sdlclkp* $master]) ||
-    ($pin eq "A1" && [string match *mux2* $master]) || $pin in {clk0 clk1}}]
+  if {!(($pin eq "A" && [is_buffer $master]) || ($pin eq "CLK" && [string match *sdlclkp* $master]) ||
+      ($pin eq "A1" && [string match *mux2* $master]) || $pin in {clk0 clk1})} {
+    return 0
+  }
+
+  # A move hands its load to the driver's own driver, whose other branches then slow down, and the prediction does
+  # not model that. In run AA a bypass put a buffer 421 um away onto clk_tx's root gate (209 um before), whose
+  # output slew at ss was then 0.46 ns, and the latest register of clk_tx went from 3.44 to 3.53 ns where the round
+  # had predicted 3.24 ns. No move puts a load farther than 150 um from a root mux or a clock gate.
+  set upper [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$upper ne "NULL"} {
+    set upper_inst [$upper getInst]
+    set upper_master [[$upper_inst getMaster] getName]
+    if {[string match *sdlclkp* $upper_master] || [string match *mux2* $upper_master]} {
+      lassign [$upper_inst getLocation] ux uy
+      lassign [[$::block findInst $load] getLocation] lx ly
+      if {abs($ux - $lx) + abs($uy - $ly) > 150000} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 proc is_bypass {hop} {
