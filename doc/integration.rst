@@ -238,11 +238,13 @@ Resets
      - Release
    * - ``por_n``, active low, asynchronous
      - 400 ns (four clk_ring periods). Clocks may run or not.
-     - Each domain leaves reset at the second rising edge of its own clock after ``por_n`` rises. The ring
+     - Each domain leaves reset once it has taken its configuration words from the ring, at the fourth edge of
+       its own clock after the ring's fourth edge after ``por_n`` rises. The ring
        takes a frame whose first bit is sampled at the third clk_ring edge after the rise or later.
    * - Soft reset of clk_core, clk_tx or clk_orx (CONTROL[0], [1], [2], written over the ring)
      - from the frame that sets the bit to the frame that clears it, so at least 33 clk_ring cycles (3.3 us)
-     - The domain leaves reset at the second edge of its own clock after the bit is cleared.
+     - The domain leaves reset once it has taken its configuration words from the ring, at the fourth edge of its
+       own clock after the ring's second edge after the bit is cleared.
 
 Both kinds assert the reset asynchronously, so neither needs a clock edge while it is applied. No port accepts a
 transfer while the logic behind it is in reset: ``tx_in_*`` and ``orx_in_*`` are ignored, ``stop_ack_*`` stays

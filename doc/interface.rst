@@ -375,13 +375,15 @@ that leaves reset waits until it sees the acknowledge low before it starts a tra
 Configuration words
 ^^^^^^^^^^^^^^^^^^^
 
-The ring keeps, for each domain, a pending flag and a held copy of that domain's registers. A write to one of
-the domain's registers sets the flag. While the domain's transfer is idle and the flag is set, the ring copies
-the registers into the held copy, raises the request and clears the flag. A write during a transfer therefore
-changes the ring's register at once and reaches the domain in the next transfer. The flag is also set while the
-domain's soft-reset bit is 1 and after ``por_n``, so a domain takes every word again when it leaves reset. A
-stopped or gated domain keeps the words it has, and takes any newer ones when its clock returns. One domain's
-transfer never waits for another's.
+The ring keeps, for each domain, a pending flag and a held copy of that domain's registers. A write to one of the
+domain's registers sets the flag. While the domain's transfer is idle and the flag is set, the ring copies the
+registers into the held copy, raises the request and clears the flag. A write during a transfer therefore changes
+the ring's register at once and reaches the domain in the next transfer. The flag is also set while the domain's
+soft-reset bit is 1 and after ``por_n``, so the transfer that follows a reset carries every word, including words
+written during the reset. Only the domain's configuration receiver leaves reset with the synchronizer, and the rest
+of the domain stays in reset until the receiver has taken that transfer, so a domain never runs with the reset
+values of its words. A stopped or gated domain keeps the words it has, and takes any newer ones when its clock
+returns. One domain's transfer never waits for another's.
 
 clk_core applies new words only at a chain boundary, that is, when the sequencer starts a chain, including a
 chain ended by max_rejects. clk_tx and clk_orx apply them in the cycle after the transfer.
@@ -431,10 +433,13 @@ Where requests meet
 Resets
 ------
 
-Each of clk_core, clk_tx and clk_orx has its own reset: ``por_n`` or the domain's soft-reset bit in CONTROL.
-Both assert the reset asynchronously, and ``txiq_reset_sync`` releases it after two rising edges of the
-domain's own clock. The ring's reset is ``por_n`` alone. In ``test_mode`` every asynchronous reset is held
-inactive.
+Each of clk_core, clk_tx and clk_orx has its own reset: ``por_n`` or the domain's soft-reset bit in CONTROL. Both
+assert the reset asynchronously. ``txiq_reset_sync`` releases the domain's configuration receiver after two rising
+edges of the domain's own clock, and the receiver then takes the transfer that the ring raises after the reset. The
+ring raises that request at its fourth edge after ``por_n`` rises, or at its second edge after the soft-reset bit
+is cleared, and the rest of the domain leaves reset at the fourth edge of its own clock after the request rises,
+when the receiver has taken the words. The ring's reset is ``por_n`` alone. In ``test_mode`` every asynchronous
+reset is held inactive.
 
 .. list-table::
    :header-rows: 1
@@ -466,18 +471,17 @@ Minimum lengths
 ^^^^^^^^^^^^^^^
 
 ``por_n`` must be low for at least 400 ns, which is four ``clk_ring`` periods. Every register that holds control
-state, in every domain and at both ends of every handshake, is cleared asynchronously as soon as ``por_n``
-falls, without a clock edge, and the pipelines without a reset carry a valid bit that is cleared with them. A
-frame in flight is discarded by a reset of any length, as above. The length therefore has to cover only the
-minimum reset pulse of the flip-flops at the ends of the reset trees, a few nanoseconds, and 400 ns is the
-specified margin over it. Clocks may run or not during ``por_n``, but each domain needs two edges of its own
-clock after ``por_n`` rises before it leaves reset.
+state, in every domain and at both ends of every handshake, is cleared asynchronously as soon as ``por_n`` falls,
+without a clock edge, and the pipelines without a reset carry a valid bit that is cleared with them. A frame in
+flight is discarded by a reset of any length, as above. The length therefore has to cover only the minimum reset
+pulse of the flip-flops at the ends of the reset trees, a few nanoseconds, and 400 ns is the specified margin over
+it. Clocks may run or not during ``por_n``, but each domain needs its own clock and ``clk_ring`` after ``por_n``
+rises before it leaves reset.
 
-A soft reset lasts from the frame that sets its bit to the frame that clears it, so it is at least 33
-``clk_ring`` cycles (3.3 us) long. It also asserts the domain's reset asynchronously, so it needs no clock edge
-of the domain while it is applied, and the domain leaves reset at the second edge of its own clock after the
-bit is cleared. The handshakes of the domain need no minimum length, because each side recovers by the rules
-above.
+A soft reset lasts from the frame that sets its bit to the frame that clears it, so it is at least 33 ``clk_ring``
+cycles (3.3 us) long. It also asserts the domain's reset asynchronously, so it needs no clock edge of the domain
+while it is applied, and the domain leaves reset once its receiver has taken the ring's transfer after the bit is
+cleared. The handshakes of the domain need no minimum length, because each side recovers by the rules above.
 
 Stop and restart
 ----------------
