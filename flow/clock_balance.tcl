@@ -309,7 +309,7 @@ foreach domain {core tx orx ring} {
     set upper [[[[lindex $insts 0] findITerm A] getNet] getFirstOutput]
     if {$upper ne "NULL" && [string match *sdlclkp* [[[$upper getInst] getMaster] getName]]} {
       lassign [[$upper getInst] getLocation] gate_x gate_y
-      foreach iterm [[[lindex $insts end] findITerm X] getNet] getITerms] {
+      foreach iterm [[[[lindex $insts end] findITerm X] getNet] getITerms] {
         lassign [[$iterm getInst] getLocation] load_x load_y
         if {[$iterm isInputSignal] && abs($load_x - $gate_x) + abs($load_y - $gate_y) > 150000} {
           set most [expr {[llength $insts] - 1}]
