@@ -50,8 +50,8 @@ set_max_delay 16.276 -ignore_clock_latency -from [get_ports stop_req_orx]
 # stop_req_orx has no hold relation to any clock
 set_false_path -hold -from [get_ports stop_req_orx]
 
-# por_n asserts asynchronously and is released by txiq_reset_sync in each domain; the bound keeps it within the
-# shortest period
+# por_n asserts asynchronously and is released in each domain by txiq_reset_sync and the configuration transfer
+# that follows; the bound keeps it within the shortest period
 set_max_delay 12.658 -ignore_clock_latency -from [get_ports por_n]
 # por_n has no hold relation to any clock
 set_false_path -hold -from [get_ports por_n]
@@ -90,22 +90,24 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_orx] -to [get_po
 
 # crossings
 # Every transfer is a four-phase handshake whose data is held from one cycle before the request rises until the
-# acknowledge returns, and every request, acknowledge, toggle and running level enters a two-stage txiq_sync. A soft
-# reset or a lost-clock clear asserts asynchronously and is released by two edges of the receiving clock. Each path
+# acknowledge returns, and every request, acknowledge, pending flag, toggle and running level enters a two-stage
+# txiq_sync. A soft reset or a lost-clock clear asserts asynchronously and is released inside the receiving domain,
+# by two edges of its clock or once the domain's configuration receiver has taken its words. Each path
 # between two clocks is therefore bounded to one period of the faster clock, without clock latency, so that held data
 # settles before the synchronized request takes it, and its hold check is cut because the clocks are asynchronous.
 
-# ring to core: configuration words, status fetch, soft reset and the lost-clock clear and arm toggle of clk_core
+# ring to core: configuration words and pending flag, status fetch, soft reset and the lost-clock clear and arm
+# toggle of clk_core
 set_max_delay 12.658 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # ring to core: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# ring to transmit: TX_CONFIG and soft reset
+# ring to transmit: TX_CONFIG, its pending flag and soft reset
 set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_tx]
 # ring to transmit: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_tx]
 
-# ring to observation: ORX_CONFIG and soft reset
+# ring to observation: ORX_CONFIG, its pending flag and soft reset
 set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_orx]
 # ring to observation: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_orx]

@@ -481,8 +481,8 @@ is held stable while it crosses. Each crossing signal enters its receiving domai
      - Scheme
    * - clk_ring
      - each domain
-     - configuration words
-     - held, four-phase per domain
+     - configuration words, pending flag
+     - held, four-phase per domain; the pending flag synchronized
    * - clk_ring
      - clk_core
      - status fetch
@@ -510,7 +510,7 @@ is held stable while it crosses. Each crossing signal enters its receiving domai
    * - ring bits, ``por_n``
      - each domain
      - resets
-     - ``txiq_reset_sync``
+     - ``txiq_reset_sync`` releases the configuration receiver, a register of the domain the rest
    * - ``stop_req_*``
      - own domain
      - stop request
@@ -525,8 +525,9 @@ because clk_scan is their only clock. Every path between two functional clocks i
 -hold``. The bound holds because the data of every transfer is held from one cycle before its request rises
 until the acknowledge returns, and every request, acknowledge, monitor toggle and running level enters a
 two-stage ``txiq_sync``. Held data that arrives within one period of the faster clock is therefore stable before
-the synchronized request takes it. A soft reset or a lost-clock clear asserts asynchronously and is released by
-two edges of the receiving clock. Clock latency is left out of the bounds and the hold checks are cut, because
+the synchronized request takes it. A soft reset or a lost-clock clear asserts asynchronously and is released
+inside the receiving domain, by two edges of its clock or, for the rest of a domain behind its configuration
+receiver, once the receiver has taken its words. Clock latency is left out of the bounds and the hold checks are cut, because
 no edge of one clock has a fixed time relation to an edge of another. The asynchronous ports are bounded in the
 same way against the clock that receives them.
 
@@ -543,19 +544,21 @@ same way against the clock that receives them.
      - clk_core
      - 12.658
      - cut
-     - Configuration words and STATUS_SELECT, held while their requests cross through ``txiq_sync``. The
-       CONTROL soft reset and the lost-clock clear of clk_core, which assert asynchronously. The monitor's arm
+     - Configuration words and STATUS_SELECT, held while their requests cross through ``txiq_sync``, and the
+       transfer's pending flag, which also enters a ``txiq_sync``. The CONTROL soft reset and the lost-clock clear of clk_core, which assert asynchronously. The monitor's arm
        toggle, which one flop of clk_core's island copies and which changes only while the lost level is low.
    * - clk_ring
      - clk_tx
      - 16.276
      - cut
-     - TX_CONFIG, held while its request crosses through ``txiq_sync``, and the soft reset of clk_tx.
+     - TX_CONFIG, held while its request crosses through ``txiq_sync``, the transfer's pending flag and the
+       soft reset of clk_tx.
    * - clk_ring
      - clk_orx
      - 16.276
      - cut
-     - ORX_CONFIG, held while its request crosses through ``txiq_sync``, and the soft reset of clk_orx.
+     - ORX_CONFIG, held while its request crosses through ``txiq_sync``, the transfer's pending flag and the
+       soft reset of clk_orx.
    * - clk_core
      - clk_ring
      - 12.658
@@ -618,8 +621,8 @@ same way against the clock that receives them.
      - every domain
      - 12.658
      - cut
-     - Asserts asynchronously and is released by ``txiq_reset_sync`` in each domain. The bound is the
-       shortest period.
+     - Asserts asynchronously and is released in each domain by ``txiq_reset_sync`` and then by the register
+       that waits for the configuration transfer. The bound is the shortest period.
    * - clk_core
      - ``stop_ack_core``
      - 6.329

@@ -54,6 +54,9 @@ module txiq #(
   logic                 orx_receiver_rst_n;
   logic                 unused_ring_receiver_rst_n;
   logic                 core_configured;
+  logic                 core_config_newer;
+  logic                 tx_config_newer;
+  logic                 orx_config_newer;
   logic                 tx_configured;
   logic                 orx_configured;
 
@@ -420,12 +423,15 @@ module txiq #(
     .core_lost      (core_lost),
     .core_req       (core_config_req),
     .core_held      (core_config_held),
+    .core_newer     (core_config_newer),
     .core_ack       (core_config_ack),
     .tx_req         (tx_config_req),
     .tx_held        (tx_config_held),
+    .tx_newer       (tx_config_newer),
     .tx_ack         (tx_config_ack),
     .orx_req        (orx_config_req),
     .orx_held       (orx_config_held),
+    .orx_newer      (orx_config_newer),
     .orx_ack        (orx_config_ack),
     .status_req     (status_req),
     .status_select  (status_select),
@@ -442,6 +448,7 @@ module txiq #(
     .rst_n    (tx_receiver_rst_n),
     .req      (tx_config_req),
     .held     (tx_config_held),
+    .newer    (tx_config_newer),
     .ack      (tx_config_ack),
     .words    (correction_enable),
     .taken    (tx_configured),
@@ -554,6 +561,7 @@ module txiq #(
     .rst_n    (orx_receiver_rst_n),
     .req      (orx_config_req),
     .held     (orx_config_held),
+    .newer    (orx_config_newer),
     .ack      (orx_config_ack),
     .words    (conjugate),
     .taken    (orx_configured),
@@ -813,6 +821,7 @@ module txiq #(
     .rst_n            (core_rst_n),
     .config_req       (core_config_req),
     .config_held      (core_config_held),
+    .config_newer     (core_config_newer),
     .config_ack       (core_config_ack),
     .configured       (core_configured),
     .status_req       (status_req),

@@ -7,6 +7,7 @@ module txiq_config_receiver #(
 
   input  logic             req,
   input  logic [WIDTH-1:0] held,
+  input  logic             newer,
   output logic             ack,
 
   output logic [WIDTH-1:0] words,
@@ -15,6 +16,7 @@ module txiq_config_receiver #(
 );
 
   logic             req_seen;
+  logic             newer_seen;
   logic             ack_q;
   logic             taken_q;
   logic [WIDTH-1:0] words_q;
@@ -27,6 +29,15 @@ module txiq_config_receiver #(
     .q       (req_seen)
   );
 
+  txiq_sync u_newer_sync (
+    .clk     (clk_free),
+    .clear_n (rst_n),
+    .d       (newer),
+    .q       (newer_seen)
+  );
+
+  // taken marks the first transfer with no newer write waiting behind it, since a domain whose clock was stopped
+  // when its reset ended finds the ring's copy from that time and a newer one pending
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q   <= 1'b0;
@@ -35,7 +46,7 @@ module txiq_config_receiver #(
     end else begin
       ack_q <= req_seen;
       if (req_seen && !ack_q) begin
-        taken_q <= 1'b1;
+        taken_q <= taken_q | ~newer_seen;
         words_q <= held;
       end
     end

@@ -12,14 +12,17 @@ module txiq_ring (
 
   output logic        core_req,
   output logic [70:0] core_held,
+  output logic        core_newer,
   input  logic        core_ack,
 
   output logic        tx_req,
   output logic [3:0]  tx_held,
+  output logic        tx_newer,
   input  logic        tx_ack,
 
   output logic        orx_req,
   output logic        orx_held,
+  output logic        orx_newer,
   input  logic        orx_ack,
 
   output logic        status_req,
@@ -212,6 +215,7 @@ module txiq_ring (
     .words        (core_words),
     .req          (core_req),
     .held         (core_held),
+    .newer        (core_newer),
     .ack          (core_ack),
     .pending      (core_pending)
   );
@@ -226,6 +230,7 @@ module txiq_ring (
     .words        (correction_enable_q),
     .req          (tx_req),
     .held         (tx_held),
+    .newer        (tx_newer),
     .ack          (tx_ack),
     .pending      (tx_pending)
   );
@@ -240,6 +245,7 @@ module txiq_ring (
     .words        (conjugate_q),
     .req          (orx_req),
     .held         (orx_held),
+    .newer        (orx_newer),
     .ack          (orx_ack),
     .pending      (orx_pending)
   );

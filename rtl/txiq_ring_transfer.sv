@@ -10,6 +10,7 @@ module txiq_ring_transfer #(
 
   output logic             req,
   output logic [WIDTH-1:0] held,
+  output logic             newer,
   input  logic             ack,
 
   output logic             pending
@@ -63,6 +64,7 @@ module txiq_ring_transfer #(
 
   assign req     = req_q;
   assign held    = held_q;
+  assign newer   = pending_q;
   assign pending = pending_q | loaded_q | req_q | ack_seen;
 
 endmodule

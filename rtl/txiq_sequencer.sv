@@ -9,6 +9,7 @@ module txiq_sequencer #(
 
   input  logic                 config_req,
   input  logic [70:0]          config_held,
+  input  logic                 config_newer,
   output logic                 config_ack,
   output logic                 configured,
 
@@ -155,6 +156,7 @@ module txiq_sequencer #(
     .rst_n    (receiver_rst_n),
     .req      (config_req),
     .held     (config_held),
+    .newer    (config_newer),
     .ack      (config_ack),
     .words    (received),
     .taken    (configured),

@@ -23,6 +23,11 @@ reason = "request and acknowledge of each domain's four-phase configuration tran
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring.u_core_transfer.newer", "u_ring.u_tx_transfer.newer", "u_ring.u_orx_transfer.newer"]
+reason = "each transfer's pending flag, a register that marks a newer write behind the held copy, taken through a txiq_sync by the domain's receiver, which leaves the rest of the domain in reset while it is set"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring.status_req", "u_sequencer.u_status_responder.ack"]
 reason = "request and acknowledge of the four-phase status fetch, each into a txiq_sync"
 
@@ -41,12 +46,12 @@ reason = "the watched domain's copy of the monitor's arm toggle, echoed back and
 [[crossing]]
 scheme = "reset"
 from = ["por_n"]
-reason = "asynchronous power-on reset, released in each domain by its txiq_reset_sync"
+reason = "asynchronous power-on reset, released in each domain by its txiq_reset_sync and then by the register that waits for the configuration transfer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ring.soft_reset"]
-reason = "CONTROL soft-reset bits from the ring, asserted asynchronously and released by the domain's txiq_reset_sync"
+reason = "CONTROL soft-reset bits from the ring, asserted asynchronously and released by the domain's txiq_reset_sync and then by the register that waits for the configuration transfer"
 
 [[crossing]]
 scheme = "reset"

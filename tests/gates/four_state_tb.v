@@ -2,8 +2,9 @@
 
 module four_state_tb;
 
-  // por_n is held low for its minimum length. A domain leaves reset after two rising edges of its own clock
-  // once por_n rises, and two clk_ring periods (200 ns) hold two rising edges of every clock.
+  // por_n is held low for its minimum length. The check starts two clk_ring periods (200 ns) after por_n rises,
+  // which hold two rising edges of every clock, and the window covers the release of every domain, which waits
+  // for the ring's configuration transfer.
   localparam real POR_LENGTH = 400.0;
   localparam real SETTLE     = 200.0;
   localparam real WINDOW     = 10000.0;
