@@ -246,6 +246,10 @@ Resets
      - The domain leaves reset once it has taken its configuration words from the ring, at the fourth edge of its
        own clock after the ring's second edge after the bit is cleared.
 
+Where the domain's clock is stopped or declared lost when the ring's transfer comes, the domain takes its words once
+the clock returns and leaves reset at the 22nd to 24th edge of the restarted clock. A write made meanwhile is taken
+too before the domain leaves reset, at the 61st to 80th edge of the restarted clock.
+
 Both kinds assert the reset asynchronously, so neither needs a clock edge while it is applied. No port accepts a
 transfer while the logic behind it is in reset: ``tx_in_*`` and ``orx_in_*`` are ignored, ``stop_ack_*`` stays
 0, and ring frames are ignored while ``por_n`` is low. What a reset of one domain alone does is given in the

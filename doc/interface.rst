@@ -438,8 +438,13 @@ assert the reset asynchronously. ``txiq_reset_sync`` releases the domain's confi
 edges of the domain's own clock, and the receiver then takes the transfer that the ring raises after the reset. The
 ring raises that request at its fourth edge after ``por_n`` rises, or at its second edge after the soft-reset bit
 is cleared, and the rest of the domain leaves reset at the fourth edge of its own clock after the request rises,
-when the receiver has taken the words. The ring's reset is ``por_n`` alone. In ``test_mode`` every asynchronous
-reset is held inactive.
+when the receiver has taken the words. If the domain's clock is stopped or declared lost then, the receiver takes
+the words once the clock returns and the root gate opens, and the rest of the domain leaves reset at the 22nd to
+24th edge of the restarted clock. If a newer write waits in the ring behind the copy that the receiver takes, the
+receiver takes the next transfer as well before the domain leaves reset, which after a restart is at the 61st to
+80th edge. A write that reaches the ring within about two edges of the domain's clock before the receiver takes a
+transfer may arrive only with the next transfer, as a write during a transfer does. The ring's reset is ``por_n``
+alone. In ``test_mode`` every asynchronous reset is held inactive.
 
 .. list-table::
    :header-rows: 1
