@@ -185,11 +185,29 @@
     peak = int'((best >>> 4) > 65535 ? 65535 : (best >>> 4));
   endfunction
 
+  // the set that pair A and pair B give from these starts with every observation word conjugated
+  function automatic coef_t conjugated_set(visit_t v, longint ref_a, longint obs_a, longint ref_b, longint obs_b);
+    est_model_t state;
+    int lag;
+    longint g_re;
+    longint g_im;
+    state = model_state;
+    capture_words(v.chain, ref_a, obs_a, v.length, 1);
+    if (model_align(v.length, v.lag_base, v.threshold, lag, g_re, g_im))
+      model_pair(state, v.chain, 0, v.length, lag, g_re, g_im, v);
+    capture_words(v.chain, ref_b, obs_b, v.length, 1);
+    if (model_align(v.length, v.lag_base, v.threshold, lag, g_re, g_im))
+      model_pair(state, v.chain, 1, v.length, lag, g_re, g_im, v);
+    return model_set(state, v.chain);
+  endfunction
+
   // pair A taken at each clk_core edge from base on, where its lag and peak are those that clk_core reported, and
-  // pair B as its loopback change predicts, until the set is the one reported
+  // pair B as its loopback change predicts, until the set is the one reported. The first plain observation words of
+  // pair A are taken as the input gave them, and conjugated is then the set that the same starts give with every
+  // word conjugated.
   function automatic bit repeated_pair_match(visit_t v, realtime base, int requests, int spread, int lag_a,
-                                             int peak_a, coef_t reported, output longint ref_first,
-                                             output longint obs_first);
+                                             int peak_a, coef_t reported, int plain, output longint ref_first,
+                                             output longint obs_first, output coef_t conjugated);
     longint b_ref[32];
     longint b_obs[32];
     int b_count;
@@ -216,6 +234,7 @@
           if (tried.exists((r << 32) | o)) continue;
           tried[(r << 32) | o] = 1;
           capture_words(v.chain, r, o, v.length, v.conjugate);
+          for (int k = 0; k < plain; k++) model_obs[k] = orx_hist[hist_index(o + k)];
           capture_peak(v.length, v.lag_base, lag, peak);
           if (lag != lag_a || peak != peak_a) continue;
           if (!model_align(v.length, v.lag_base, v.threshold, lag, g_re, g_im)) continue;
@@ -229,6 +248,7 @@
             if (model_set(after_b, v.chain) == reported) begin
               ref_first = r;
               obs_first = o;
+              conjugated = (plain == 0) ? reported : conjugated_set(v, r, o, b_ref[b], b_obs[b]);
               return 1;
             end
           end
@@ -261,6 +281,7 @@
     logic [23:0] alignment;
     visit_t v;
     coef_t reported;
+    coef_t conjugated;
     bit ok;
     watchdog_ns = $realtime + 8.0e5;
 
@@ -339,11 +360,11 @@
     v.max_updates = int'(ring_reg[REG_ESTIMATE][13:4]);
     v.clear = ring_reg[REG_RUN][5];
     v.conjugate = ring_reg[REG_ORX_CONFIG][0];
-    ok = repeated_pair_match(v, restart_at, 400, 0, int'(alignment[5:0]), int'(alignment[23:8]), reported, ref_first,
-                             obs_first);
+    ok = repeated_pair_match(v, restart_at, 400, 0, int'(alignment[5:0]), int'(alignment[23:8]), reported, 0,
+                             ref_first, obs_first, conjugated);
     if (!ok)
-      ok = repeated_pair_match(v, restart_at, 400, 2, int'(alignment[5:0]), int'(alignment[23:8]), reported,
-                               ref_first, obs_first);
+      ok = repeated_pair_match(v, restart_at, 400, 2, int'(alignment[5:0]), int'(alignment[23:8]), reported, 0,
+                               ref_first, obs_first, conjugated);
     if (!ok) begin
       fail($sformatf("chain %0d set %s is not the bit-exact result of pair A taken after clk_core restarted",
                      chain, coef_text(reported)));
@@ -361,5 +382,128 @@
   task automatic run_capture_across_stops();
     capture_across_stop(DOM_TX);
     capture_across_stop(DOM_ORX);
+    final_checks();
+  endtask
+
+  // A soft reset of clk_orx inside pair A's capture. The receiver inverts Q and ORX_CONFIG conjugates it back, and
+  // the loop delay is one sample, so the first words of the repeated capture enter the alignment.
+  task automatic capture_across_orx_reset();
+    int chain;
+    int changes;
+    int sets;
+    int reset_id;
+    int clear_id;
+    int plain;
+    longint select_cycle;
+    longint phase_cycle;
+    longint ref_first;
+    longint obs_first;
+    realtime select_at;
+    realtime phase_at;
+    realtime capture_at;
+    realtime reset_at;
+    realtime clear_at;
+    real capture_ns;
+    logic [2:0] value;
+    logic [23:0] alignment;
+    logic [23:0] w;
+    visit_t v;
+    coef_t reported;
+    coef_t expected;
+    bit ok;
+    watchdog_ns = $realtime + 4.0e5;
+
+    // chain 2 alone from power-on, estimator state fresh
+    poll_pause();
+    power_on_reset(400.0);
+    chain = 2;
+    loop_delay = 1;
+    obs_conjugate = 1;
+    set_tol_w = 1000.0;
+    set_tol_c = 8.0;
+    ring_write(REG_ORX_CONFIG, 24'h1);
+    ring_write(REG_ALIGN, 24'(align_threshold << 8));
+    ring_write(REG_SETTLE, 24'd64);
+    ring_write(REG_CAPTURE, 24'd512);
+    ring_write(REG_ESTIMATE, estimate_word(16, 4, 6));
+    model_tables();
+    model_reset();
+    sets = chain_sets[chain];
+    changes = lb_changes;
+    ring_write(REG_RUN, 24'(6'h10 | (1 << chain)));
+
+    // reset and clear posted together, so that the reset is taken 2 to 6 us into the 8.3 us capture
+    random_wait_ns(0, 3000);
+    reset_id = ring_post(1, REG_CONTROL, 24'h4);
+    clear_id = ring_post(1, REG_CONTROL, 24'h0);
+    loopback_change(changes, 4000, select_cycle, select_at, value, ok);
+    if (!ok || value != {2'(chain), 1'b0}) begin
+      fail($sformatf("chain %0d was not visited after RUN was written", chain));
+      return;
+    end
+    ring_wait_take(clear_id);
+    capture_at = select_at + real'(ring_reg[REG_SETTLE] + 4) * 2.0 * core_half + 3.0 * domain_period(DOM_TX);
+    capture_ns = real'(ring_reg[REG_CAPTURE]) * domain_period(DOM_TX);
+    reset_at = ring_take_time[reset_id];
+    clear_at = ring_take_time[clear_id];
+    if (reset_at < capture_at + 200.0 || reset_at > capture_at + capture_ns - 200.0)
+      fail($sformatf("clk_orx reset taken %0.0f ns from the start of a %0.0f ns capture, not inside it",
+                     reset_at - capture_at, capture_ns));
+    note($sformatf("chain %0d: clk_orx reset %0.0f ns into pair A, cleared %0.0f ns later", chain,
+                   reset_at - capture_at, clear_at - reset_at));
+
+    // pair A ends, then the visit's set
+    loopback_change(changes + 1, 40000, phase_cycle, phase_at, value, ok);
+    if (!ok || value != {2'(chain), 1'b1}) begin
+      fail($sformatf("chain %0d did not move to pair B after the clk_orx reset", chain));
+      return;
+    end
+    read_status_word(ST_ALIGNMENT, alignment);
+    poll_on = 1;
+    wait_chain_set(chain, sets, 40000, ok);
+    if (!ok) begin
+      fail($sformatf("no set for chain %0d after the clk_orx reset", chain));
+      return;
+    end
+    reported = chain_last_reported[chain];
+    read_status_word(ST_REJECTS, w);
+    if (w[15:0] != 0)
+      fail($sformatf("REJECTS %0d after the visit to chain %0d: a capture after the clk_orx reset was rejected",
+                     w[15:0], chain));
+
+    // bit-exact: pair A from a capture after the reset, conjugated from its first word
+    v.chain = chain;
+    v.start_known = 1;
+    v.phase0_at = select_at;
+    v.phase1_at = phase_at;
+    v.phase1_seen = 1;
+    v.length = int'(ring_reg[REG_CAPTURE][9:0]);
+    v.settle = int'(ring_reg[REG_SETTLE][15:0]);
+    v.lag_base = int'(ring_reg[REG_ALIGN][4:0]);
+    v.threshold = int'(ring_reg[REG_ALIGN][23:8]);
+    v.forget = int'(ring_reg[REG_ESTIMATE][3:0]);
+    v.max_updates = int'(ring_reg[REG_ESTIMATE][13:4]);
+    v.clear = ring_reg[REG_RUN][5];
+    v.conjugate = ring_reg[REG_ORX_CONFIG][0];
+    ok = repeated_pair_match(v, clear_at, 160, 0, int'(alignment[5:0]), int'(alignment[23:8]), reported, 0, ref_first,
+                             obs_first, expected);
+    if (ok) begin
+      note($sformatf("chain %0d set %s at lag %0d: pair A taken again from %0.0f ns after the reset was cleared",
+                     chain, coef_text(reported), alignment[5:0], tx_time[hist_index(ref_first)] - clear_at));
+    end else begin
+      // leading words not conjugated
+      plain = 0;
+      for (int k = 1; k <= 16 && plain == 0; k++) begin
+        if (repeated_pair_match(v, clear_at, 160, 0, int'(alignment[5:0]), int'(alignment[23:8]), reported, k,
+                                ref_first, obs_first, expected))
+          plain = k;
+      end
+      if (plain != 0)
+        fail($sformatf("chain %0d set %s after a clk_orx reset, %s expected: capture words 0 to %0d not conjugated",
+                       chain, coef_text(reported), coef_text(expected), plain - 1));
+      else
+        fail($sformatf("chain %0d set %s after a clk_orx reset is not the result of a capture conjugated from word 0",
+                       chain, coef_text(reported)));
+    end
     final_checks();
   endtask
