@@ -412,6 +412,55 @@ and found LR-4 to LR-6, before the layout was built. LR-7 and LR-8 are the cases
      - The gate enable includes the lost synchronizer's output, which stays 0 for two more edges.
      - reasoning
 
+Reset release review
+--------------------
+
+LR-1's mend kept a ring transfer from loading or requesting while its domain's soft-reset bit was 1, so a domain
+left reset before the transfer of its words arrived and ran for about 200 ns with their reset values. Release 1.4
+holds each domain in reset behind its configuration receiver. The first form of that mend (1ea311f) was given to a
+reviewer with the requirements, the fault and the changed RTL, who worked cases through it with a probe simulation
+and found RR-2 to RR-4 before the layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - ORX_CONFIG.conjugate = 1, loop delay 3, a clk_orx soft reset during pair A's capture: the repeated capture
+       started about 150 ns after clk_orx left reset, its first observation words were written unconjugated, and
+       the chain's set differed from the model's. The same gap followed a soft reset of clk_tx (lanes with the
+       reset enables of TX_CONFIG) and of clk_core.
+     - high
+     - Only the configuration receiver leaves reset with the synchronizer. The rest of the domain leaves reset
+       at the edge after the receiver has taken the transfer that follows the reset.
+     - bench ``resets``: a clk_orx soft reset inside pair A's capture, the set checked bit-exact against the
+       capture conjugated from word 0
+   * - RR-2
+     - A domain whose clock was idle, stopped or lost when its reset ended found the ring's copy from that time
+       with a newer write pending behind it, and left reset with the stale words: clk_orx started 2 us after the
+       writes that follow ``por_n`` wrote words 0 to 34 of pair A unconjugated.
+     - high
+     - Each transfer passes its pending flag to the receiver through a ``txiq_sync``, and the receiver marks
+       only a transfer with no newer write waiting as taken.
+     - probe simulation: 0 stale words or lane edges in the three failing cases on 06a6686 (runs/r15_release_1_4.rst)
+   * - RR-3
+     - The documents gave the fourth edge after the request as the release, which does not hold when the clock
+       is stopped or declared lost then (22nd to 24th edge of the restarted clock).
+     - low
+     - The interface chapter and the integration manual give both cases.
+     - probe simulation, documents
+   * - RR-4
+     - The specification, the crossing list, the constraints' comments and the four-state bench still described
+       the release as the reset synchronizer's two edges.
+     - low
+     - Reworded.
+     - reading
+
 Shared clock entry review
 -------------------------
 
