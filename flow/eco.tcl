@@ -68,10 +68,47 @@ foreach pin [all_registers -clock_pins] {
     incr eco_clock_pins
   }
 }
+# early clock sinks
+# The clock round moves only the latest sinks up. A register that the tree builder hung on a branch net, and a
+# macro whose delay chain was trimmed, can stay further before the latest sink of its domain than the skew limit
+# allows (run AB: two aligner registers on level-4 branch nets of clk_core, 0.63 ns before the FIFO's
+# registers, and clk_orx's capture macros and island 0.72 and 0.56 ns before the writer's registers). The bound
+# here stands 0.1 ns under the skew limit, because sign-off's extraction read clk_orx's latest sink 0.09 ns later
+# than this session's in run AB.
+set eco_skew_bound 0.5
+set_case_analysis 0 [get_ports test_mode]
+set sink_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    continue
+  }
+  lappend sink_arrivals [list [get_full_name [lindex $clocks 0]] $arrival [sta::sta_to_db_pin $pin]]
+}
+unset_case_analysis [get_ports test_mode]
+set latest_arrival [dict create]
+foreach item $sink_arrivals {
+  lassign $item clock arrival
+  if {![dict exists $latest_arrival $clock] || $arrival > [dict get $latest_arrival $clock]} {
+    dict set latest_arrival $clock $arrival
+  }
+}
+set early_sinks {}
+foreach item $sink_arrivals {
+  lassign $item clock arrival
+  if {$clock ne "clk_scan" && $arrival < [dict get $latest_arrival $clock] - $eco_skew_bound} {
+    lappend early_sinks $item
+  }
+}
+puts [format "eco: %d clock sinks over %.2f ns before the latest sink of their clock" [llength $early_sinks] \
+  $eco_skew_bound]
+
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $eco_setup $eco_hold]
 puts [format "eco: %d nets at or over %.2f ns of slew, worst %.3f ns" $eco_slew_nets $eco_slew_limit $eco_slew_worst]
 puts [format "eco: %d register clock pins over %.3f ns" $eco_clock_pins $eco_leaf_limit]
-if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0} {
+if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew_nets == 0 && $eco_clock_pins == 0 &&
+    [llength $early_sinks] == 0} {
   puts "eco: nothing to mend, the routed database passes through unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
@@ -170,6 +207,50 @@ foreach net [$block getNets] {
   incr leaf_splits
 }
 puts "eco: $leaf_splits clock leaves split"
+
+# A net whose loads are all early sinks gets one more clkbuf_16 stage for all of them. An early sink on a net that
+# also drives other sinks or buffers gets a clkbuf_16 of its own. Each stage adds about 0.25 ns at ss.
+set early_nets [dict create]
+foreach item $early_sinks {
+  set iterm [lindex $item 2]
+  dict lappend early_nets [[$iterm getNet] getName] $iterm
+}
+set pads 0
+dict for {net_name iterms} $early_nets {
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]] &&
+        ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [expr {[llength $loads] == [llength $iterms] ? [list $iterms] : [lmap iterm $iterms {list $iterm}]}]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name clkbuf_eco_pad_$pads
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s on %s for %d of its %d clock loads" $name $net_name [llength $group] [llength $loads]]
+    incr pads
+  }
+}
+puts "eco: $pads clock pads for early sinks"
 
 # drivers of nets over the slew limit, upsized in their own family
 # Diodes added after the slew repair of global routing, or a long wire to an output port, can leave a net near the
