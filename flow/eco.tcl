@@ -332,10 +332,11 @@ puts "eco: $upsized drivers upsized and $repeaters repeaters inserted for slew"
 # shift-mode delays of the functional inputs
 # The flow's SDC gives clk_scan delays to the scan ports only, so hold from the functional inputs in shift mode
 # rested on margin, and run AB missed it at ff by 0.013 ns (tx_in_data[43] to u_lane1/history_q[19], 17
-# endpoints). The shift-mode constraints' delays of those inputs are added beside the functional ones before the
-# hold repair.
+# endpoints). The shift-mode constraints' delays of the sample inputs are added beside the functional ones before
+# the hold repair. With stop_req_* among them, the functional bound from stop_req_core took the added clk_scan
+# delay too, the setup repair chased that path, cloned a gate, and the detailed route then aborted in genGuides.
 source /opt/signoff/sdc.tcl
-set functional_inputs [get_ports {tx_in_* orx_in_* ring_in_* stop_req_*}]
+set functional_inputs [get_ports {tx_in_* orx_in_*}]
 set_input_delay {*}[at_mean_arrival clk_scan] -max 10.0 -add_delay $functional_inputs
 set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 -add_delay $functional_inputs
 
