@@ -507,3 +507,33 @@
     end
     final_checks();
   endtask
+
+  // stop requested through a clk_core soft reset
+  // Interface, Resets: the ring raises the transfer of the words at its second edge after the bit is cleared, and
+  // the rest of the domain leaves reset only after the receiver has taken it, so stop_ack cannot come earlier.
+  task automatic stop_across_core_reset();
+    int clear_id;
+    realtime cleared_at;
+    realtime earliest;
+    bit ok;
+    watchdog_ns = $realtime + 2.0e5;
+
+    wait (!batch_active);
+    core_disturbances++;
+    ring_write(REG_CONTROL, 24'h1);
+    set_stop_req(DOM_CORE, 1);
+    #(2000.0);
+    if (stop_ack_core !== 1'b0) fail($sformatf("stop_ack_core %b during a clk_core soft reset", stop_ack_core));
+    clear_id = ring_post(1, REG_CONTROL, 24'h0);
+    ring_wait_take(clear_id);
+    cleared_at = ring_take_time[clear_id];
+    earliest = cleared_at + 4.0 * ring_half;
+    wait_ack(DOM_CORE, 1, ok);
+    if (ok && $realtime < earliest)
+      fail($sformatf("stop_ack_core rose %0.1f ns after the frame that ended a clk_core soft reset, %s (%0.1f ns)",
+                     $realtime - cleared_at, "before the ring's transfer of the words", earliest - cleared_at));
+    else if (ok)
+      note($sformatf("stop held through a clk_core soft reset: stop_ack_core rose %0.1f ns after the reset ended",
+                     $realtime - cleared_at));
+    stop_release(DOM_CORE);
+  endtask

@@ -1858,6 +1858,7 @@
       "resets": begin
         run_resets();
         run_reset_words();
+        stop_across_core_reset();
         capture_across_orx_reset();
       end
       "reset_offsets": run_reset_offsets();
