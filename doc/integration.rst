@@ -1,20 +1,23 @@
 Integration
 ===========
 
-``txiq`` is delivered as one flat hard block in sky130hd, 2,413.62 x 1,740.80 um, with a single supply pair
+``txiq`` is delivered as one flat hard block in sky130hd, 2,414.08 x 1,740.80 um, with a single supply pair
 (VPWR, VGND), five clock inputs and 258 signal pins. The signal pins sit on met2 along the north and south edges
 and on met3 along the west and east edges. Inside, signals route on met1 to met4 and the power grid uses met4 and
-met5, so the block is an obstruction on every layer up to met5. Release 1.3 is not signed off: the clock
-insertion delay limit is missed in shift mode at ss, and in func mode at ss for clk_core and clk_tx by 0.065 and
-0.021 ns (Open items). The figures below are those of run U (runs/r11_clock_round.rst) unless they are marked as
-another run's. Release 1.3 (run AA, runs/r14_release_1_3.rst) was synthesized and laid out again from the mended
-RTL with the same floorplan, so names, sides and layers of the pins stand and their positions move only with the
-die size (0.46 um wider than run X's), while every other view must replace release 1.2's.
+met5, so the block is an obstruction on every layer up to met5. Release 1.4 is not signed off: the clock
+insertion delay limit is missed in shift mode at ss (Open items). The figures below are those of run U
+(runs/r11_clock_round.rst) unless they are marked as another run's. Release 1.4 (run AB, runs/r15_release_1_4.rst)
+was synthesized and laid out again from the mended RTL with the same floorplan, so names, sides and layers of the
+pins stand and their positions move only with the die size (0.46 um wider than run AA's), while every other view
+must replace release 1.3's.
 
-Release 1.3 changes what the chip sees at the ports in three ways. ``stop_ack`` falls at the 19th edge after
-``stop_req`` falls, whatever the length of the stop. A clock lost without a request passes the gate again at its
-21st edge. A capture that a clk_core stop interrupts is repeated, so an estimation pass can take a pair longer.
-Words written to the ring during a soft reset are the ones the domain runs with when the reset ends.
+Release 1.4 changes what the chip sees at the ports in one way. A domain leaves reset only after it has taken its
+configuration words from the ring, about 0.25 us after the ring takes the frame that clears its soft-reset bit and
+about 0.4 us after ``por_n`` rises with every clock running (Resets), so ``tx_out_valid`` stays 0 and ``tx_in_*`` and ``orx_in_*`` are
+ignored that much longer. Release 1.3 brought three: ``stop_ack`` falls at the 19th edge after ``stop_req`` falls,
+whatever the length of the stop. A clock lost without a request passes the gate again at its 21st edge. A capture
+that a clk_core stop interrupts is repeated, so an estimation pass can take a pair longer. Words written to the
+ring during a soft reset are the ones the domain runs with when the reset ends.
 
 Outline and pins
 ----------------
@@ -102,25 +105,25 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
      - system PLL
      - north, x = 1,680.6
      - 0.38 / 0.05
-     - 3.233 / 1.795 / 1.195
+     - 2.930 / 1.620 / 1.080
    * - clk_tx
      - 16.276
      - converter interface, stops with the carrier
      - west, y = 868.7
      - 0.49 / 0.05
-     - 3.146 / 1.748 / 1.146
+     - 2.921 / 1.622 / 1.079
    * - clk_orx
      - 16.276
      - observation converter
      - south, x = 937.2
      - 0.49 / 0.05
-     - 2.382 / 1.312 / 0.874
+     - 2.435 / 1.349 / 0.905
    * - clk_ring
      - 100
      - configuration ring
      - north, x = 2,299.8
      - 3.0 / 0.05
-     - 2.174 / 1.255 / 0.832
+     - 1.888 / 1.080 / 0.727
    * - clk_scan
      - 40
      - test pin, shift only
@@ -131,7 +134,7 @@ except for clk_ring, the root gate of its domain (``txiq_clock_gate``, an sdlclk
 With the trees propagated, the uncertainty is the margin left for the jitter of the clock at the pin. Every
 clock is defined with a 50% duty cycle and no distortion is budgeted. The constraints assume that a
 sky130_fd_sc_hd__clkbuf_8 drives each clock pin. The mean arrival is the mean clock latency at the domain's
-registers, measured from an ideal edge at the pin by ``make views`` on run AA with sign-off's extraction. It is
+registers, measured from an ideal edge at the pin by ``make views`` on run AB with sign-off's extraction. It is
 the reference of every port budget below.
 
 Root gates and stopped clocks
@@ -532,24 +535,25 @@ short. ``make signoff`` builds both.
 The models cover func mode only. Shift-mode timing at the chip level uses the netlist, the extraction and
 ``txiq_shift.sdc``.
 
-``make views`` on run AA with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are
-those of the Clocks table, from 0.02 ns earlier (clk_orx) to 0.33 ns later (clk_ring) at ss than release 1.1's (run U), so the chip's registers facing
-the block's ports must be balanced to the new values.
+``make views`` on run AB with sign-off's extraction ended in VIEWS PASS. The mean arrivals of its models are
+those of the Clocks table, from 0.05 ns later (clk_orx) to 0.30 ns earlier (clk_core) at ss than release 1.3's
+(run AA), so the chip's registers facing the block's ports must be balanced to the new values.
 
 Open items
 ----------
 
-At the time of writing, the pending list (``signoff/pending``) holds one item, with its figures and causes. The
-block is not signed off: the specification's sign-off asks for the project's own scripts to pass as well, and
-``make clock-skew`` fails.
+At the time of writing, the pending list (``signoff/pending``) holds three items, with their figures and causes.
+The block is not signed off: run AB's sign-off failed ``mutants`` and ``electrical``, and ``make clock-skew`` fails
+in shift mode.
 
-- ``skew-insertion``: in release 1.3's build (run AA), insertion delay in shift mode at ss 4.649 ns against
-  3.5 ns with a skew of 0.603 ns against 0.6 ns, and in func mode at ss 3.565 ns for clk_core and 3.521 ns for
-  clk_tx against 3.5 ns (skews 0.564 and 0.485 ns), with the kit-rule ss extraction; every limit at ff is met.
-  In shift mode this concerns the scan clock only: the scan ports are timed against clk_scan's mean arrival,
-  and shift runs at 25 MHz. In func mode the block's own sign-off timing, which uses the built tree, passes.
+- ``skew-insertion``: in release 1.4's build (run AB), insertion delay in shift mode at ss 4.450 ns against 3.5 ns
+  with a skew of 0.540 ns, with the kit-rule ss extraction; func mode and every limit at ff are met. This concerns
+  the scan clock only: the scan ports are timed against clk_scan's mean arrival, and shift runs at 25 MHz.
+- ``electrical``: the slew at one SRAM input of the block, ``u_weight_ram/u_macro/din0[0]``, is 0.988 ns at ss
+  against 0.75 ns. It is inside the block and does not change its ports.
+- ``mutants``: the project's own verification measure; it does not change the views.
 
 Weaknesses that the chip should know of: a writer's clock that stops inside an unrequested clk_core stop shorter
 than about 0.6 us is not seen, and a capture across it is used; a restart whose first edge comes within the gate
 latch's setup time after a lost-clock declaration is an arbitration that no stop detector avoids. Hold at ff is met
-with small margins (+0.062 ns worst, +0.073 ns in clk_tx, run AA).
+with small margins (+0.030 ns worst at sign-off, +0.060 ns in clk_tx, run AB).

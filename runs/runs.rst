@@ -292,3 +292,15 @@ is the worst at ff once the trees exist; overflow and DRC are given once the sta
      - 0 router markers, 0 antenna nets
      - 2,404 x 1,719
      - r14
+   * - AB
+     - release 1.4: the reset release in the RTL (06a6686), root-gate loads and chain trim in the tree step, the
+       clock round without long moves onto root gates, early-sink pads and shift-mode input hold in the ECO round
+       (42ee877), sign-off, own scripts and views
+     - +0.028
+     - +3.355
+     - 0
+     - +0.030
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 2,405 x 1,719
+     - r15
