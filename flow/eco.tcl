@@ -292,40 +292,54 @@ foreach net [$block getNets] {
   }
 
   # repeater at the midpoint between the driver and the centre of the loads
-  set sum_x 0
-  set sum_y 0
+  # A net of more than 40 loads gets a repeater for each group of up to 40 neighbouring loads, at the group's
+  # centre: one buf_8 on the 167 loads of weight_din[0] left an SRAM input of run AB at 0.988 ns of slew.
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set box [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend sinks $iterm
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend sinks $bterm
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $bterm]
   }
-  set box [$inst getBBox]
-  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $sum_x / [llength $sinks]) / 2}]
-  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $sum_y / [llength $sinks]) / 2}]
-  set name eco_repeater_$repeaters
-  set repeater [odb::dbInst_create $block $repeater_master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  [$repeater findITerm A] connect $net
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $output
+  set groups [expr {int(ceil([llength $sinks] / 40.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set ordered [lsort -integer -index 0 $sinks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {$groups == 1} {
+      set box [$inst getBBox]
+      set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x) / 2}]
+      set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y) / 2}]
+    }
+    set name eco_repeater_$repeaters
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm A] connect $net
+    foreach member $members {
+      set sink [lindex $member 2]
+      $sink disconnect
+      $sink connect $output
+    }
+    [$repeater findITerm X] connect $output
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: %s on %s for %.3f ns on %d of its %d loads, driver %s" $name [$net getName] $worst \
+      [llength $members] $loads $master]
+    incr repeaters
   }
-  [$repeater findITerm X] connect $output
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  puts [format "eco: %s on %s for %.3f ns on %d loads, driver %s" $name [$net getName] $worst $loads $master]
-  incr repeaters
 }
 puts "eco: $upsized drivers upsized and $repeaters repeaters inserted for slew"
 
