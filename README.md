@@ -27,10 +27,13 @@ The block is not signed off. `make signoff` at 42ee877 in run AB's clone gave SI
 the record against `runs/signoff.csv` included (32 figures within 2%, rows renewed from run AB by `signoff run
 --only slack,power,routing,size,constrained,placement,exceptions --record`), and two failed. `mutants` caught 25 of 30
 (85% needed): a new mutant of the mended RTL, clk_core's receiver's taken flag never reset, survived the bench.
-1e8c186 adds a bench check that fails on that mutant in a development build and passes on the RTL; sign-off's
-mutants were started again at 1e8c186 and had not ended when this README was written. `electrical` failed one pin:
-the slew at `u_weight_ram/u_macro/din0[0]` at ss is 0.988 ns against 0.75 ns in both modes, a net of 167 loads that
-the ECO round had given a repeater; it is open. The project's own scripts from that `make signoff`: scan shift
+1e8c186 adds a bench check that fails on that mutant in a development build and passes on the RTL, and `signoff run
+--only lock,design,bench,mutants` at 1e8c186 then passed mutants (2 of 2 items, 26 of 30 caught in the main set).
+`electrical` failed one pin: the slew at `u_weight_ram/u_macro/din0[0]` at ss was 0.988 ns against 0.75 ns in both
+modes, on a net of 167 loads to which the ECO round had given one repeater. 1bcb80c gives such a net a repeater for
+each group of up to 40 loads; run AC, run AB's database through that ECO round, passed `signoff run --only
+slack,electrical,antenna,routing` (electrical 19 of 19, slack 42 of 42, setup +0.0296 ns, hold +0.0304 ns). The
+full sign-off of run AC had not ended when this README was written. The project's own scripts from that `make signoff`: scan shift
 (nine chains, 4,827 registers), four-state, utilization (46.7% and 49.0%), idle power (3.1% at tt) and the views
 (VIEWS PASS) pass, each with its failing case, and `make clock-skew` passes every domain in func mode at ss and ff
 and fails in shift mode at ss (insertion 4.450 ns against 3.5 ns). `--release` was not run.
@@ -52,7 +55,7 @@ there. Releases 1.0 (2ceacf2), 1.1 (792c15b), 1.2 (8c38f59) and 1.3 (74dfd3a) st
 | Insertion and skew, shift, ss | at most 3.5 and 0.6 ns | 4.450 ns (open) and 0.540 ns | run AB, `make clock-skew` |
 | Insertion and skew at ff | as above | func: clk_core 1.199 and 0.148, clk_tx 1.201 and 0.100, clk_orx 1.098 and 0.206, clk_ring 0.802 and 0.053 ns; shift: 1.645 and 0.206 ns | run AB, `make clock-skew` |
 | Port registers near the mean arrival, clock-pin slew at tt (at most 150 ps) | signoff clocks | met (figures in sign-off's report, not copied here) | run AB, signoff clocks |
-| Slew at ss, capacitance, fanout | 0.75 ns (SDC), Liberty and SDC limits | one pin over (open): `u_weight_ram/u_macro/din0[0]` 0.988 ns in both modes | run AB, signoff electrical |
+| Slew at ss, capacitance, fanout | 0.75 ns (SDC), Liberty and SDC limits | one pin over in run AB, `u_weight_ram/u_macro/din0[0]` 0.988 ns in both modes; met in run AC (flow of 1bcb80c) | run AB and run AC, signoff electrical |
 | Antennas | none | none | run AB, signoff antenna |
 | Routing, met1 to met4 | no overflow, no DRC marker | no overflow, no marker, no open | run AB, signoff routing |
 | DRC (kit's KLayout deck), LVS | clean | clean; the SRAMs are black boxes to both | run AB, signoff drc, lvs |
@@ -63,7 +66,7 @@ there. Releases 1.0 (2ceacf2), 1.1 (792c15b), 1.2 (8c38f59) and 1.3 (74dfd3a) st
 | Idle standard-cell power | at most 15% of full load | 3.1% at tt, from every pin's activity in a gate-level simulation | run AB, `make idle-power` |
 | Scan shift, nine chains | every chain shifts | pass, 4,827 registers | run AB, `make scan-shift` |
 | Four-state reset | no unknown control output | pass | run AB, `make four-state` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage pass; mutants 25 of 30 (open, check added in 1e8c186) and the control set passed | run AB, signoff coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage pass; mutants 25 of 30 in run AB at 42ee877, pass at 1e8c186 with the added bench check | run AB, signoff coverage, mutants; 1e8c186, signoff mutants |
 
 Exit criteria for the hand-off:
 
@@ -97,9 +100,9 @@ Open (`signoff/pending`):
   tree (runs/r15_release_1_4.rst). Attempts: runs/r04_clock_trees.rst, runs/r09_clock_redesign.rst,
   runs/r10_clean_checkout.rst, runs/r11_clock_round.rst, runs/r13_clock_entry.rst (a shared clock entry and one
   strong clk_scan stage, budgeted and not built), runs/r14_release_1_3.rst and runs/r15_release_1_4.rst.
-- `electrical`: in run AB one SRAM input, `u_weight_ram/u_macro/din0[0]`, has 0.988 ns of slew at ss against 0.75 ns.
-- `mutants`: 25 of 30 in run AB's sign-off at 42ee877; the bench check of 1e8c186 kills the surviving mutant of the
-  reset release in a development build, and sign-off's mutants at 1e8c186 had not ended when this README was written.
+- `electrical`: in run AB one SRAM input, `u_weight_ram/u_macro/din0[0]`, had 0.988 ns of slew at ss against 0.75
+  ns. Run AC (the ECO round of 1bcb80c on run AB's database) passes electrical, slack, antenna and routing; its full
+  sign-off had not ended when this README was written, so the item stays listed.
 - Weakness: a domain whose clock is stopped when its reset ends leaves reset with the newest words only for writes
   that reached the ring more than about two of the domain's clock edges before the receiver took the transfer
   (interface, "Resets"); RR-2 is covered by a probe simulation outside the project, not by a bench run.
