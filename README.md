@@ -170,5 +170,6 @@ sign-off's mutants, the flow through global placement with its checks, `signoff 
 database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
 steps that passed. A clean clone of a8d5cd4 with an empty HOME ran `.ci/run` in 76 minutes beside layout and
 sign-off runs: "ci: 5 of 6 steps passed, failed: mutants" (25 of 30 caught, the survivor that 1e8c186 addresses).
-CI on a clean clone of 1e8c186 or later had not been run when this README was written; sign-off's bench and
-mutants were started at 1e8c186.
+`signoff run --only lock,design,bench,mutants` at 1e8c186 passed all four. `.ci/run` on a clean clone of cd24b25 was
+started and had not ended when this README was written; the commits after it change the ECO round, which CI does
+not run, the documents and the pending list.
