@@ -205,3 +205,22 @@ ns at ss and +0.063 ns at ff; recovery +5.640 (ss) and +9.824 ns (ff), removal +
 Not done in this run: the electrical miss was not mended, sign-off's mutants with the check of 1e8c186 had not
 ended when this record was written, ``--release`` was not run, and CI on a clean clone of 1e8c186 was not run. CI on
 a clean clone of a8d5cd4 gave "ci: 5 of 6 steps passed, failed: mutants" (the same survivor).
+
+Run AC
+------
+
+Run AC is run AB's routed database through the ECO round of 1bcb80c, which gives a slew-violating net of more than
+40 loads a repeater for each group of up to 40 neighbouring loads (five buf_8 cells on ``weight_din[0]`` in place of
+one). ``signoff run --only slack,power,routing,size,constrained,placement,exceptions --record`` renewed the layout's
+rows of ``runs/signoff.csv`` from it, and ``make signoff`` at 1bcb80c in the same clone then gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       32 of 32 items passed
+   SIGNOFF PASS txiq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off's worst setup is +0.0296 ns and its worst hold +0.0304 ns, power 66.3 mW (estimate). ``.ci/run`` on a
+clean clone of cd24b25 with an empty HOME: "ci: 6 of 6 steps passed" in 55 minutes.

@@ -16,19 +16,19 @@ txiq,bench_stop_met_transfers_orx,4
 txiq,bench_stop_met_transfers_tx,5
 txiq,bench_stop_transfers,5
 txiq,bench_update_cycles,52
-txiq,cell_area_um2,464956
+txiq,cell_area_um2,465016
 txiq,core_area_um2,4.13408e+06
 txiq,die_area_um2,4.20243e+06
 txiq,excepted_endpoints,935
 txiq,exceptions,35
-txiq,hold_slack_ns,0.029966
+txiq,hold_slack_ns,0.03035
 txiq,max_delays_ns,43.401
 txiq,period_ns,12.658
-txiq,power_mw,66.2606
-txiq,setup_slack_ns,0.027986
+txiq,power_mw,66.2615
+txiq,setup_slack_ns,0.029631
 txiq,synth_cells,49362
 txiq,timed_endpoints,21873
-txiq,wire_length_um,2.12683e+06
+txiq,wire_length_um,2.127e+06
 txiq_eco,bench_core_stop_cycles,44263
 txiq_eco,bench_core_stop_met_transfers,0
 txiq_eco,bench_core_stop_transfers,26

@@ -20,23 +20,25 @@ as well: root gates drive only short wires, delay chains are trimmed to their ta
 root gates, and the ECO round pads clock sinks far before their domain's latest sink and repairs shift-mode hold from
 the sample inputs. The block was synthesized and laid out again (run AB, runs/r15_release_1_4.rst): `make final`
 on a clone of 06a6686 at one path with HOME empty, whose ECO round was built again after 32ac46c, a8d5654 and
-42ee877 changed it, and `make signoff` in that clone at 42ee877. The figures below are run AB's. Figures through
+42ee877 changed it, and `make signoff` in that clone at 42ee877; run AC is that database through the ECO round of
+1bcb80c, signed off at 1bcb80c. The figures below are run AB's unless marked as run AC's. Figures through
 the SRAMs rest on their typical-only Liberty and are estimates.
 
-The block is not signed off. `make signoff` at 42ee877 in run AB's clone gave SIGNOFF FAIL with 28 checks passed,
-the record against `runs/signoff.csv` included (32 figures within 2%, rows renewed from run AB by `signoff run
---only slack,power,routing,size,constrained,placement,exceptions --record`), and two failed. `mutants` caught 25 of 30
-(85% needed): a new mutant of the mended RTL, clk_core's receiver's taken flag never reset, survived the bench.
-1e8c186 adds a bench check that fails on that mutant in a development build and passes on the RTL, and `signoff run
---only lock,design,bench,mutants` at 1e8c186 then passed mutants (2 of 2 items, 26 of 30 caught in the main set).
-`electrical` failed one pin: the slew at `u_weight_ram/u_macro/din0[0]` at ss was 0.988 ns against 0.75 ns in both
-modes, on a net of 167 loads to which the ECO round had given one repeater. 1bcb80c gives such a net a repeater for
-each group of up to 40 loads; run AC, run AB's database through that ECO round, passed `signoff run --only
-slack,electrical,antenna,routing` (electrical 19 of 19, slack 42 of 42, setup +0.0296 ns, hold +0.0304 ns). The
-full sign-off of run AC had not ended when this README was written. The project's own scripts from that `make signoff`: scan shift
-(nine chains, 4,827 registers), four-state, utilization (46.7% and 49.0%), idle power (3.1% at tt) and the views
-(VIEWS PASS) pass, each with its failing case, and `make clock-skew` passes every domain in func mode at ss and ff
-and fails in shift mode at ss (insertion 4.450 ns against 3.5 ns). `--release` was not run.
+The block is not signed off, because `make clock-skew` fails in shift mode. `make signoff` at 1bcb80c in run AB's
+clone, on run AC (run AB's routed database through the ECO round of 1bcb80c, which splits slew repeaters on nets of
+more than 40 loads), gave SIGNOFF PASS with 30 checks, the record against `runs/signoff.csv` included (32 figures
+within 2%, the layout's rows renewed from run AC by `signoff run --only
+slack,power,routing,size,constrained,placement,exceptions --record`), mutants 2 of 2 (26 of 30 in the main set) and
+electrical 19 of 19. Its own scripts had not ended when this README was written; the figures of the own scripts
+below are those of `make signoff` at 42ee877 on run AB, whose clock tree and pads run AC keeps (its clock figures were
+not measured again). That earlier sign-off gave
+SIGNOFF FAIL with 28 checks passed: mutants caught 25 of 30 (a mutant of the new reset release, clk_core's receiver's
+taken flag never reset, survived; 1e8c186 adds the bench check that kills it), and electrical failed one pin
+(`u_weight_ram/u_macro/din0[0]`, 0.988 ns of slew at ss against 0.75 ns, on a net of 167 loads behind one ECO
+repeater, which 1bcb80c mends). Its own scripts: scan shift (nine chains, 4,827 registers), four-state, utilization
+(46.7% and 49.0%), idle power (3.1% at tt) and the views (VIEWS PASS) pass, each with its failing case, and `make
+clock-skew` passes every domain in func mode at ss and ff and fails in shift mode at ss (insertion 4.450 ns against
+3.5 ns). `--release` was not run.
 
 The functional ECO of release 1.2 (`eco/`, `mk/eco.mk`, `signoff/txiq_eco.toml`) is not built: its RTL change is
 part of `rtl/`, its bench run is part of the bench, and its scripts run at commit 7bdee92 with `make signoff-eco`
@@ -55,18 +57,18 @@ there. Releases 1.0 (2ceacf2), 1.1 (792c15b), 1.2 (8c38f59) and 1.3 (74dfd3a) st
 | Insertion and skew, shift, ss | at most 3.5 and 0.6 ns | 4.450 ns (open) and 0.540 ns | run AB, `make clock-skew` |
 | Insertion and skew at ff | as above | func: clk_core 1.199 and 0.148, clk_tx 1.201 and 0.100, clk_orx 1.098 and 0.206, clk_ring 0.802 and 0.053 ns; shift: 1.645 and 0.206 ns | run AB, `make clock-skew` |
 | Port registers near the mean arrival, clock-pin slew at tt (at most 150 ps) | signoff clocks | met (figures in sign-off's report, not copied here) | run AB, signoff clocks |
-| Slew at ss, capacitance, fanout | 0.75 ns (SDC), Liberty and SDC limits | one pin over in run AB, `u_weight_ram/u_macro/din0[0]` 0.988 ns in both modes; met in run AC (flow of 1bcb80c) | run AB and run AC, signoff electrical |
+| Slew at ss, capacitance, fanout | 0.75 ns (SDC), Liberty and SDC limits | met in run AC; run AB had one pin over, `u_weight_ram/u_macro/din0[0]` 0.988 ns in both modes | run AC, signoff electrical |
 | Antennas | none | none | run AB, signoff antenna |
 | Routing, met1 to met4 | no overflow, no DRC marker | no overflow, no marker, no open | run AB, signoff routing |
 | DRC (kit's KLayout deck), LVS | clean | clean; the SRAMs are black boxes to both | run AB, signoff drc, lvs |
 | Register names and next states against the RTL, equivalence | proved | pass | run AB, signoff rtl, equiv |
 | Clock-domain crossings | every crossing listed with its scheme and reason | 23 of 23 | run AB, signoff crossings |
 | Static IR drop | at most 3% per rail | pass (figure in sign-off's report, not copied here) | run AB, signoff ir |
-| Power, workload at tt | measured | 66.3 mW, SRAMs included (estimate) | run AB, signoff power |
+| Power, workload at tt | measured | 66.3 mW, SRAMs included (estimate) | run AC, signoff power |
 | Idle standard-cell power | at most 15% of full load | 3.1% at tt, from every pin's activity in a gate-level simulation | run AB, `make idle-power` |
 | Scan shift, nine chains | every chain shifts | pass, 4,827 registers | run AB, `make scan-shift` |
 | Four-state reset | no unknown control output | pass | run AB, `make four-state` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage pass; mutants 25 of 30 in run AB at 42ee877, pass at 1e8c186 with the added bench check | run AB, signoff coverage, mutants; 1e8c186, signoff mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; mutants 26 of 30 and the control set passed (run AB at 42ee877, before the check of 1e8c186: 25 of 30) | run AC at 1bcb80c, signoff coverage, mutants |
 
 Exit criteria for the hand-off:
 
@@ -100,9 +102,6 @@ Open (`signoff/pending`):
   tree (runs/r15_release_1_4.rst). Attempts: runs/r04_clock_trees.rst, runs/r09_clock_redesign.rst,
   runs/r10_clean_checkout.rst, runs/r11_clock_round.rst, runs/r13_clock_entry.rst (a shared clock entry and one
   strong clk_scan stage, budgeted and not built), runs/r14_release_1_3.rst and runs/r15_release_1_4.rst.
-- `electrical`: in run AB one SRAM input, `u_weight_ram/u_macro/din0[0]`, had 0.988 ns of slew at ss against 0.75
-  ns. Run AC (the ECO round of 1bcb80c on run AB's database) passes electrical, slack, antenna and routing; its full
-  sign-off had not ended when this README was written, so the item stays listed.
 - Weakness: a domain whose clock is stopped when its reset ends leaves reset with the newest words only for writes
   that reached the ring more than about two of the domain's clock edges before the receiver took the transfer
   (interface, "Resets"); RR-2 is covered by a probe simulation outside the project, not by a bench run.
@@ -114,8 +113,8 @@ Open (`signoff/pending`):
   detector has this arbitration. The zero-delay bench cannot show it, and the probe sweeps did not meet it.
 - Weakness: LR-4 and LR-5 of the design review are covered by a probe simulation and by reasoning, not by a bench
   run.
-- Weakness: timing margins are small in run AB: setup at ss +0.028 ns in clk_core, hold at ff +0.030 ns (sign-off's
-  worst), +0.060 ns in clk_tx and +0.073 ns on clk_core's `configured_q`.
+- Weakness: timing margins are small: sign-off's worst setup +0.0296 ns and hold +0.0304 ns in run AC; in run AB
+  setup at ss +0.028 ns in clk_core, hold at ff +0.060 ns in clk_tx and +0.073 ns on clk_core's `configured_q`.
 - Weakness of the flow: the routed database, and with it the clock round's result, is not the same in every
   checkout, because detailed routing follows the order in which the database stores objects
   (runs/r13_clock_entry.rst). Run AB was built at one path; a clean clone elsewhere may route differently.
@@ -170,6 +169,6 @@ sign-off's mutants, the flow through global placement with its checks, `signoff 
 database, and the floorplan and scan check with its failing case. Every step runs, and the last line counts the
 steps that passed. A clean clone of a8d5cd4 with an empty HOME ran `.ci/run` in 76 minutes beside layout and
 sign-off runs: "ci: 5 of 6 steps passed, failed: mutants" (25 of 30 caught, the survivor that 1e8c186 addresses).
-`signoff run --only lock,design,bench,mutants` at 1e8c186 passed all four. `.ci/run` on a clean clone of cd24b25 was
-started and had not ended when this README was written; the commits after it change the ECO round, which CI does
-not run, the documents and the pending list.
+A clean clone of cd24b25 with an empty HOME ran `.ci/run` in 55 minutes beside sign-off runs: "ci: 6 of 6 steps
+passed". The commits after it change the ECO round, which CI does not run, the run record, the documents and the
+pending list.
