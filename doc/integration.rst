@@ -542,18 +542,15 @@ those of the Clocks table, from 0.05 ns later (clk_orx) to 0.30 ns earlier (clk_
 Open items
 ----------
 
-At the time of writing, the pending list (``signoff/pending``) holds three items, with their figures and causes.
-The block is not signed off: run AB's sign-off failed ``mutants`` and ``electrical``, and ``make clock-skew`` fails
-in shift mode.
+At the time of writing, the pending list (``signoff/pending``) holds one item, with its figures and causes. The
+block is not signed off: the sign-off of release 1.4's database (run AC) passes, and ``make clock-skew`` fails in
+shift mode.
 
 - ``skew-insertion``: in release 1.4's build (run AB), insertion delay in shift mode at ss 4.450 ns against 3.5 ns
   with a skew of 0.540 ns, with the kit-rule ss extraction; func mode and every limit at ff are met. This concerns
   the scan clock only: the scan ports are timed against clk_scan's mean arrival, and shift runs at 25 MHz.
-- ``electrical``: the slew at one SRAM input of the block, ``u_weight_ram/u_macro/din0[0]``, is 0.988 ns at ss
-  against 0.75 ns. It is inside the block and does not change its ports.
-- ``mutants``: the project's own verification measure; it does not change the views.
 
 Weaknesses that the chip should know of: a writer's clock that stops inside an unrequested clk_core stop shorter
 than about 0.6 us is not seen, and a capture across it is used; a restart whose first edge comes within the gate
 latch's setup time after a lost-clock declaration is an arbitration that no stop detector avoids. Hold at ff is met
-with small margins (+0.030 ns worst at sign-off, +0.060 ns in clk_tx, run AB).
+with small margins (+0.0304 ns worst at sign-off in run AC, +0.060 ns in clk_tx in run AB).

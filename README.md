@@ -10,7 +10,7 @@ new coefficients to the lanes. The block is one flat level, `txiq`, in sky130hd,
 
 ## Status
 
-Release 1.4 is commit 42ee877 with the bench check of 1e8c186. Its RTL (06a6686) mends a fault of release 1.3 that the testbench now shows
+Release 1.4 is commit 1bcb80c. Its RTL (06a6686) mends a fault of release 1.3 that the testbench now shows
 at the ports: after a soft reset a domain ran for about 200 ns with the reset values of its configuration words,
 because the ring's transfer of the words came only after the domain had left reset, so a capture repeated after a
 clk_orx soft reset wrote its first observation words unconjugated. Each domain now stays in reset until its
