@@ -29,9 +29,10 @@ clone, on run AC (run AB's routed database through the ECO round of 1bcb80c, whi
 more than 40 loads), gave SIGNOFF PASS with 30 checks, the record against `runs/signoff.csv` included (32 figures
 within 2%, the layout's rows renewed from run AC by `signoff run --only
 slack,power,routing,size,constrained,placement,exceptions --record`), mutants 2 of 2 (26 of 30 in the main set) and
-electrical 19 of 19. Its own scripts had not ended when this README was written; the figures of the own scripts
-below are those of `make signoff` at 42ee877 on run AB, whose clock tree and pads run AC keeps (its clock figures were
-not measured again). That earlier sign-off gave
+electrical 19 of 19. Of its own scripts, scan shift, four-state and utilization passed with their failing cases,
+and `make clock-skew` gave run AB's figures within 1 ps (shift mode at ss 4.449 ns, the only failure); idle power
+and the views had not ended when this README was written. The figures of the own scripts below are those of `make
+signoff` at 42ee877 on run AB, whose clock tree and pads run AC keeps. That earlier sign-off gave
 SIGNOFF FAIL with 28 checks passed: mutants caught 25 of 30 (a mutant of the new reset release, clk_core's receiver's
 taken flag never reset, survived; 1e8c186 adds the bench check that kills it), and electrical failed one pin
 (`u_weight_ram/u_macro/din0[0]`, 0.988 ns of slew at ss against 0.75 ns, on a net of 167 loads behind one ECO
